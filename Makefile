@@ -12,6 +12,8 @@ all: place
 # Flow stages (synth, scan, floorplan, pdn, place and later stages)
 include flow/flow.mk
 include flow/backend.mk
+-include scripts/scan_sim.mk
+-include scripts/xsim.mk
 
 # Cell count of each unit, from a synthesis that keeps the hierarchy
 synth-units: | $(SS_LIBS)

@@ -318,6 +318,10 @@ proc stitch {flops first_bit chains} {
             odb::dbNet_destroy $tied
         }
         $port connect $previous
+        puts $::chain_file "chain $bit [llength $ordered]"
+        foreach inst $ordered {
+            puts $::chain_file [$inst getName]
+        }
         puts [format "PLACE chain %d: %d flops, ends %.1f and %.1f um from its pins" $bit [llength $ordered] \
             [expr {[distance $first [pin_centre "scan_in\[$bit\]"]] / double($dbu)}] \
             [expr {[distance $last [pin_centre "scan_out\[$bit\]"]] / double($dbu)}]]
@@ -325,8 +329,12 @@ proc stitch {flops first_bit chains} {
 }
 set clk_flops [dict get $domain_flops clk]
 set ref_flops [dict get $domain_flops ref_clk]
+
+# Write the chain order for the scan shift simulation
+set chain_file [open $build/reports/scan_chains.txt w]
 stitch $clk_flops 0 16
 stitch $ref_flops 16 1
+close $chain_file
 
 # Buffer every port that switches at its pin
 # Clock ports are left to the tree, and inputs that drive nothing are left
