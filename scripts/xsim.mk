@@ -1,6 +1,6 @@
 # Four-state reset simulation
 
-XSIM_DIR := $(BUILD)/xsim
+XSIM_DIR := $(or $(BUILD),build)/xsim
 XSIM_GATES ?= $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/final.v,$(BUILD_DIR)/place.odb)
 
 .PHONY: xsim xsim-case
