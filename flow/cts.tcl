@@ -1,5 +1,7 @@
 # Larimar-UMH clock tree
 source flow/corners.tcl
+source flow/clock_balance.tcl
+source /opt/signoff/sdc.tcl
 
 read_checkpoint $build/place.odb
 read_sdc $::env(FUNC_SDC)
@@ -9,6 +11,79 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set start [clock seconds]
 figure "cells placed" [count_cells]
+
+# Split every clock gate into gates of at most 48 registers
+# A gate placed for its enable logic sits far from most of its registers,
+# and the tree then clocks it as early as its own subtree is deep, which
+# the enable path loses. One gate for each cluster of nearby registers
+# keeps each gated subtree to a leaf level or two.
+set gate_limit 48
+proc split_by_location {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_location [lrange $sorted $half end] $limit]]
+}
+set gates_added 0
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    if {[llength $sinks] <= $gate_limit} {
+        continue
+    }
+    set groups [split_by_location $sinks $gate_limit]
+    set index 0
+    foreach group $groups {
+        set xs [lmap sink $group {lindex $sink 0}]
+        set ys [lmap sink $group {lindex $sink 1}]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        if {$index == 0} {
+            $gate setLocation $x $y
+        } else {
+            set clone [odb::dbInst_create $block $master [$gate getName]_split$index]
+            set net [odb::dbNet_create $block [$gated_net getName]_split$index]
+            $net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$clone findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            incr gates_added
+        }
+        incr index
+    }
+}
+figure "clock gates added by splitting" $gates_added
+
+# Legalize the new gates and buffer their enables
+global_connect
+repair_design
+detailed_placement
+estimate_parasitics -placement
 
 # Take the macro clock pins off the net before the tree is built
 # The tree builder would give the 30 macro pins a tree of their own, whose
@@ -29,22 +104,57 @@ puts "CTS took the clock pins of [dict size $macro_pins] macros off the tree"
 # then cannot find among the placed masters (CTS-0118).
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Time against the built tree
+# The port budgets count from the mean clock arrival at the registers, so the
+# SDC is read again once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 figure "clock buffers" [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf*]]
 
-# Find the ungated leaf buffers of the clk tree
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
+# Bring early groups of registers up to the late end of the tree
+# The builder balances the gated subtrees against the ungated tree only
+# coarsely, so whole groups of registers come 50 ps to 100 ps early. Each
+# clock gate whose registers are early gets buffers at its clock pin, which
+# also clocks the gate later for its enable, and then each leaf buffer whose
+# registers are still early gets them at its input. The target is the 80th
+# percentile of the register latencies at SS.
+set balance_buffers 0
+set balance_step 27.0
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates [$inst getName]
     }
-    return ""
 }
+balance_groups clk slow $gates $balance_step 0.8 BUFx12_ASAP7_75t_L "clock gates"
+detailed_placement
+estimate_parasitics -placement
+set leaves [dict create]
+foreach pin_name [dict keys [register_latencies clk slow]] {
+    dict set leaves [clock_driver $pin_name] 1
+}
+balance_groups clk slow [dict keys $leaves] $balance_step 0.8 BUFx12_ASAP7_75t_L "leaf buffers"
+detailed_placement
+estimate_parasitics -placement
+figure "clock balance buffers" $balance_buffers
+
+# Give every macro its own BUFx12, fed early from the ungated tree
+# A macro clock pin loads 25 fF, as much as 50 flops, so the macros cannot
+# share a leaf net. Each gets a buffer beside its pins, fed from the nearest
+# ungated tree net whose clock, through the new buffer, reaches the macro
+# 40 ps before the mean register at SS (about 25 ps at FF). That covers the
+# macro's derated input hold without a buffer on each input pin.
 proc ungated {net} {
     while {[llength [$net getBTerms]] == 0} {
-        set driver [driver_of $net]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
             return 0
         }
@@ -52,56 +162,55 @@ proc ungated {net} {
     }
     return 1
 }
-set leaves {}
+proc output_arrival {inst corner} {
+    set pin [get_pins [$inst getName]/Y]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk $corner]} {
+        return ""
+    }
+    return [expr {[dict get $times clk $corner] * 1e12}]
+}
+set register_mean [mean_of [dict values [register_latencies clk slow]]]
+set macro_target [expr {$register_mean - 40.0}]
+set macro_buffer_delay 30.0
+set sources {}
 foreach inst [$block getInsts] {
-    if {![string match BUFx12* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
+    if {![string match BUFx12* [[$inst getMaster] getName]] || [$inst getName] eq ""} {
         continue
     }
-    set drives_flops 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            set drives_flops 1
-            break
-        }
+    set net [[$inst findITerm Y] getNet]
+    if {[$net getSigType] ne "CLOCK" || ![ungated $net]} {
+        continue
     }
-    set input [[$inst findITerm A] getNet]
-    if {$drives_flops && [ungated $input]} {
-        lappend leaves $inst
+    set arrival [output_arrival $inst slow]
+    if {$arrival ne "" && $arrival + $macro_buffer_delay <= $macro_target && $arrival + $macro_buffer_delay > $macro_target - 60.0} {
+        lappend sources [list $inst $arrival]
     }
 }
-puts "CTS found [llength $leaves] ungated leaf buffers"
-
-# Give every macro its own BUFx12 from higher up the register tree
-# A macro clock pin loads 25 fF, as much as 50 flops, so the macros cannot
-# share a leaf net. Each gets a buffer beside its pins, fed from the tree
-# three buffers above its nearest leaf buffer. The macro then sees the clock
-# about two stages ahead of the mean register, which covers its 55 ps
-# derated input hold at FF, and the spread of the registers that drive it,
-# without a hold buffer on each of its pins. Fed one buffer above the leaf,
-# the macros came 24 ps after the mean register and 1,779 inputs missed hold.
-set levels_ahead 3
+puts "CTS found [llength $sources] tree nets in the window for macro clocks"
+if {![llength $sources]} {
+    fail "no ungated tree net reaches the macro clock window"
+}
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macro_buffers 0
 dict for {inst pins} $macro_pins {
     lassign [[lindex $pins 0] getAvgXY] found x y
     set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+    set best_cost 0
+    foreach candidate $sources {
+        lassign $candidate source arrival
+        lassign [$source getLocation] source_x source_y
+        set cost [expr {abs($source_x - $x) + abs($source_y - $y)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
         }
     }
-    set source [[$best findITerm A] getNet]
-    for {set level 0} {$level < $levels_ahead} {incr level} {
-        set source [[[driver_of $source] findITerm A] getNet]
-    }
+    lassign $best source arrival
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$macro_buffers]
     set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
+    [$buffer findITerm A] connect [[$source findITerm Y] getNet]
     [$buffer findITerm Y] connect $net
     foreach iterm $pins {
         $iterm connect $net
@@ -109,21 +218,18 @@ dict for {inst pins} $macro_pins {
     set inset [expr {[$inst getOrient] eq "MY" ? 3 * $dbu : -3 * $dbu}]
     $buffer setLocation [expr {$x + $inset}] $y
     $buffer setPlacementStatus PLACED
-    puts [format "CTS %s on %s from %s" [$inst getName] [$buffer getName] [$source getName]]
+    set count [expr {int(floor(($macro_target - $arrival - $macro_buffer_delay) / $balance_step + 0.5))}]
+    if {$count > 0} {
+        delay_pin [$buffer getName] A $count BUFx12_ASAP7_75t_L
+    }
+    puts [format "CTS %s on %s from %s at %.1f ps, %d delay buffers" [$inst getName] [$buffer getName] \
+        [$source getName] $arrival $count]
     incr macro_buffers
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Time against the built tree
-# The port budgets count from the mean clock arrival at the registers, so the
-# SDC is read again once the tree exists.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-estimate_parasitics -placement
-
 # Report the tree
-source /opt/signoff/sdc.tcl
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 foreach clock {clk ref_clk} {
     foreach corner {slow fast} {
@@ -170,15 +276,30 @@ figure "TNS hold fast before repair (ps)" [format %.0f [total_negative_slack min
 write_figures $build/reports/cts_summary.txt
 write_db $build/6_1_tree.odb
 
-# Repair setup at SS, then hold at both corners
-# With propagated clocks at two corners a setup move costs about 0.7 s, and
-# -max_iterations does not bound the moves exactly (1,000 asked for gave
-# 2,588 moves in 30 minutes, for -357 ps to -275 ps), so setup repair is the
-# slow step of this stage. Hold keeps a 10 ps margin for the difference to
-# sign-off's extracted timing.
+# Repair setup in rounds for as long as a round pays
+# Each round works on the worst tenth of the failing endpoints, as at
+# placement. With propagated clocks at two corners a move costs about 0.7 s,
+# and -max_iterations does not bound the moves of this version, so the
+# rounds stop after four or once a round gains under 5 ps and 5% of TNS.
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -repair_tns 100 -max_iterations 200
+set worst [worst_slack max slow]
+set total [total_negative_slack max slow]
+for {set round 1} {$round <= 4 && $worst < 0} {incr round} {
+    repair_timing -setup -repair_tns 10 -phases LEGACY
+    set gained_worst [expr {[worst_slack max slow] - $worst}]
+    set gained_total [expr {$total < 0 ? 1.0 - [total_negative_slack max slow] / $total : 0.0}]
+    set worst [worst_slack max slow]
+    set total [total_negative_slack max slow]
+    puts [format "CTS setup round %d: WNS %.1f ps, TNS %.0f ps" $round $worst $total]
+    if {$gained_worst < 5.0 && $gained_total < 0.05} {
+        break
+    }
+}
 set cells_after_setup [llength [$block getInsts]]
+
+# Repair hold at both corners
+# Hold keeps a 10 ps margin for the difference to sign-off's extracted
+# timing, and may cost setup slack where setup already fails.
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
 figure "cells added by setup repair" [expr {$cells_after_setup - $cells_before}]

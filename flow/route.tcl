@@ -33,6 +33,22 @@ figure "TNS hold fast at global route (ps)" [format %.0f [total_negative_slack m
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_hold_paths.txt
 
+# Repair hold and the worst setup paths on the global routes
+# Hold reads worse on the global routes than on the placement estimate, so
+# it is repaired again here, with the routes of moved and new cells updated
+# incrementally. Setup gets one round on the worst tenth of its endpoints.
+global_route -start_incremental
+repair_timing -setup -repair_tns 10 -phases LEGACY
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
+estimate_parasitics -global_routing
+figure "cells after repair at global route" [count_cells]
+figure "WNS setup slow after repair at global route (ps)" [format %.1f [worst_slack max slow]]
+figure "TNS setup slow after repair at global route (ps)" [format %.0f [total_negative_slack max slow]]
+figure "WNS hold fast after repair at global route (ps)" [format %.1f [worst_slack min fast]]
+figure "TNS hold fast after repair at global route (ps)" [format %.0f [total_negative_slack min fast]]
+
 # Repair antennas
 # The ASAP7 technology LEF states no antenna rules, so this finds nothing
 # today. It stays in place for a kit that does.
@@ -59,7 +75,7 @@ check_placement -verbose
 
 # Route in detail
 set detail_start [clock seconds]
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 40 -verbose 1
 figure "detailed route time (min)" [format %.1f [expr {([clock seconds] - $detail_start) / 60.0}]]
 
 # Count the router's violations and antennas

@@ -203,7 +203,11 @@ def main():
 
     # Sort the components
     macros, cells, taps, spares = {}, {}, {}, {}
+    fill = 0
     for name, (master, x, y, orient) in design["components"].items():
+        if master.startswith(("FILLER", "DECAP")):
+            fill += 1
+            continue
         if master not in sizes:
             check.result("masters", False, "%s has no LEF" % master)
             continue
@@ -221,7 +225,7 @@ def main():
         else:
             cells[name] = entry
     unplaced = [name for name, (_, box, _) in {**macros, **cells, **taps, **spares}.items() if box is None]
-    check.result("placed", not unplaced, "%d unplaced" % len(unplaced))
+    check.result("placed", not unplaced, "%d unplaced, %d fill and decap cells left out" % (len(unplaced), fill))
 
     # Utilization on the L
     def area(group):
@@ -232,7 +236,8 @@ def main():
     used = area(cells) + area(taps) + area(spares) + area(macros)
     utilization = used / core_area
     check.result("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                 "%.1f%% of the L core (%.0f um2), allowed %.0f%% to %.0f%%" % (100 * utilization, core_area, 100 * UTILIZATION[0], 100 * UTILIZATION[1]))
+                 "%.1f%% of the L core (%.0f um2, cells %.0f um2, macros %.0f um2), allowed %.0f%% to %.0f%%" % (
+                     100 * utilization, core_area, used - area(macros), area(macros), 100 * UTILIZATION[0], 100 * UTILIZATION[1]))
 
     # Keep-outs
     inside = [name for name, (_, box, _) in {**cells, **taps, **spares, **macros}.items() if box and overlap(box, notch)]

@@ -46,6 +46,11 @@ if [ $flow_status -eq 0 ]; then
   verdict "floorplan and scan check" $? "$logs/check_floorplan.log"
   grep -E "PASS|FAIL" "$logs/check_floorplan.log" | tail -20
 
+  echo "ci: four-state reset simulation on the RTL and the placed netlist"
+  make xsim xsim-case > "$logs/xsim.log" 2>&1
+  verdict "four-state reset simulation" $? "$logs/xsim.log"
+  grep -E "XSIM|xsim-case" "$logs/xsim.log" | tail -5
+
   echo "ci: early sign-off on the placed database"
   signoff run signoff/larimar_umh.toml --early build/larimar_umh/place.odb -j 6 > "$logs/early.log" 2>&1
   verdict "early sign-off" $? "$logs/early.log"
