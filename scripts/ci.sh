@@ -46,6 +46,10 @@ if [ $flow_status -eq 0 ]; then
   verdict "floorplan and scan check" $? "$logs/check_floorplan.log"
   grep -E "PASS|FAIL" "$logs/check_floorplan.log" | tail -20
 
+  echo "ci: scan shift simulation on the placed netlist in the background"
+  make scan-sim scan-sim-case > "$logs/scan_sim.log" 2>&1 &
+  scan_job=$!
+
   echo "ci: four-state reset simulation on the RTL and the placed netlist"
   make xsim xsim-case > "$logs/xsim.log" 2>&1
   verdict "four-state reset simulation" $? "$logs/xsim.log"
@@ -55,9 +59,15 @@ if [ $flow_status -eq 0 ]; then
   signoff run signoff/larimar_umh.toml --early build/larimar_umh/place.odb -j 6 > "$logs/early.log" 2>&1
   verdict "early sign-off" $? "$logs/early.log"
   cat "$logs/early.log"
+
+  wait $scan_job
+  verdict "scan shift simulation" $? "$logs/scan_sim.log"
+  grep -E "SCAN|scan-sim-case" "$logs/scan_sim.log" | tail -5
 else
   verdict "floorplan and scan check (no placed design)" 1 "$logs/flow.log"
   verdict "early sign-off (no placed design)" 1 "$logs/flow.log"
+  verdict "four-state reset simulation (no placed design)" 1 "$logs/flow.log"
+  verdict "scan shift simulation (no placed design)" 1 "$logs/flow.log"
 fi
 
 wait $function_job

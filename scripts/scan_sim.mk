@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-SCAN_SIM_DIR   := $(BUILD)/scan_sim
+SCAN_SIM_DIR   := $(or $(BUILD),build)/scan_sim
 SCAN_SIM_GATES ?= $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/final.v,$(BUILD_DIR)/place.odb)
 SCAN_CHAINS    ?= $(BUILD_DIR)/reports/scan_chains.txt
 
