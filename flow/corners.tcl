@@ -35,6 +35,11 @@ proc set_repair_cells {} {
     set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFF* */SDFL* */DHL* */DLL* */ICG* */TIE*}]
 }
 
+# Free the RVT delay cells for hold repair alone
+proc free_hold_cells {} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+}
+
 # Print one figure and keep it for the stage summary
 proc figure {label value} {
     global figures

@@ -163,6 +163,7 @@ proc ungated {net} {
     return 1
 }
 proc output_arrival {inst corner} {
+    sta::worst_slack_cmd max
     set pin [get_pins [$inst getName]/Y]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $times clk $corner]} {
@@ -172,10 +173,9 @@ proc output_arrival {inst corner} {
 }
 set register_mean [mean_of [dict values [register_latencies clk slow]]]
 set macro_target [expr {$register_mean - 40.0}]
-set macro_buffer_delay 30.0
 set sources {}
 foreach inst [$block getInsts] {
-    if {![string match BUFx12* [[$inst getMaster] getName]] || [$inst getName] eq ""} {
+    if {![string match BUFx12* [[$inst getMaster] getName]]} {
         continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -183,7 +183,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set arrival [output_arrival $inst slow]
-    if {$arrival ne "" && $arrival + $macro_buffer_delay <= $macro_target && $arrival + $macro_buffer_delay > $macro_target - 60.0} {
+    if {$arrival ne "" && $arrival <= $macro_target && $arrival > $macro_target - 200.0} {
         lappend sources [list $inst $arrival]
     }
 }
@@ -191,22 +191,39 @@ puts "CTS found [llength $sources] tree nets in the window for macro clocks"
 if {![llength $sources]} {
     fail "no ungated tree net reaches the macro clock window"
 }
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set macro_buffers 0
-dict for {inst pins} $macro_pins {
-    lassign [[lindex $pins 0] getAvgXY] found x y
+
+# Pick the nearest source that brings the macro closest below its target
+proc pick_source {sources x y wanted} {
     set best ""
     set best_cost 0
     foreach candidate $sources {
         lassign $candidate source arrival
+        if {$arrival > $wanted} {
+            continue
+        }
         lassign [$source getLocation] source_x source_y
-        set cost [expr {abs($source_x - $x) + abs($source_y - $y)}]
+        set cost [expr {(abs($source_x - $x) + abs($source_y - $y)) / 1000.0 + 4.0 * ($wanted - $arrival)}]
         if {$best eq "" || $cost < $best_cost} {
             set best $candidate
             set best_cost $cost
         }
     }
-    lassign $best source arrival
+    return $best
+}
+proc macro_arrival {iterm} {
+    sta::worst_slack_cmd max
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+# Hang each macro on a buffer of its own, first by a guessed buffer delay
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_buffers 0
+set macro_buffer {}
+dict for {inst pins} $macro_pins {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    lassign [pick_source $sources $x $y [expr {$macro_target - 60.0}]] source arrival
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$macro_buffers]
     set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
     $net setSigType CLOCK
@@ -218,13 +235,31 @@ dict for {inst pins} $macro_pins {
     set inset [expr {[$inst getOrient] eq "MY" ? 3 * $dbu : -3 * $dbu}]
     $buffer setLocation [expr {$x + $inset}] $y
     $buffer setPlacementStatus PLACED
-    set count [expr {int(floor(($macro_target - $arrival - $macro_buffer_delay) / $balance_step + 0.5))}]
+    dict set macro_buffer $inst [list $buffer $source $arrival]
+    incr macro_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Move each buffer to the source that its measured delay calls for
+# The buffer and its wire to one or two 25 fF clock pins take 50 ps to
+# 90 ps at SS, so the delay is measured on the first hookup and the source
+# picked again, with delay buffers for what is left over.
+dict for {inst entry} $macro_buffer {
+    lassign $entry buffer source arrival
+    set pins [dict get $macro_pins $inst]
+    set delay [expr {[macro_arrival [lindex $pins 0]] - $arrival}]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    lassign [pick_source $sources $x $y [expr {$macro_target - $delay}]] source arrival
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[$source findITerm Y] getNet]
+    set count [expr {int(floor(($macro_target - $delay - $arrival) / $balance_step + 0.5))}]
     if {$count > 0} {
         delay_pin [$buffer getName] A $count BUFx12_ASAP7_75t_L
     }
-    puts [format "CTS %s on %s from %s at %.1f ps, %d delay buffers" [$inst getName] [$buffer getName] \
-        [$source getName] $arrival $count]
-    incr macro_buffers
+    puts [format "CTS %s on %s from %s at %.1f ps, buffer delay %.1f ps, %d delay buffers" [$inst getName] \
+        [$buffer getName] [$source getName] $arrival $delay $count]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -297,10 +332,13 @@ for {set round 1} {$round <= 4 && $worst < 0} {incr round} {
 }
 set cells_after_setup [llength [$block getInsts]]
 
-# Repair hold at both corners
+# Repair hold at both corners with the delay cells
 # Hold keeps a 10 ps margin for the difference to sign-off's extracted
-# timing, and may cost setup slack where setup already fails.
+# timing, and may cost setup slack where setup already fails. With plain
+# buffers alone the first tree took 15,227 hold buffers.
+free_hold_cells
 repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_repair_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
 figure "cells added by setup repair" [expr {$cells_after_setup - $cells_before}]
 figure "hold buffers" $hold_buffers

@@ -38,8 +38,11 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 # it is repaired again here, with the routes of moved and new cells updated
 # incrementally. Setup gets one round on the worst tenth of its endpoints.
 global_route -start_incremental
+set_repair_cells
 repair_timing -setup -repair_tns 10 -phases LEGACY
+free_hold_cells
 repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_repair_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
 estimate_parasitics -global_routing
