@@ -139,6 +139,20 @@ foreach pin_name [dict keys [register_latencies clk slow]] {
 balance_groups clk slow [dict keys $leaves] $balance_step 0.8 BUFx12_ASAP7_75t_L "leaf buffers"
 detailed_placement
 estimate_parasitics -placement
+
+# Clock the host output registers 100 ps late
+# host_write_ready arrives 515 ps into the cycle and enables the output
+# gates through two gates and a buffer tree, which missed by 116 ps on the
+# first tree. The registers behind these gates keep about 670 ps of setup
+# on their inputs and drive ports with 300 ps to spare, so the gates get
+# four delay buffers at their clock pins.
+foreach inst [$block getInsts] {
+    if {[string match {u_merge.u_output_gate.u_icg*} [$inst getName]]} {
+        delay_pin [$inst getName] CLK 4 BUFx12_ASAP7_75t_L
+    }
+}
+detailed_placement
+estimate_parasitics -placement
 figure "clock balance buffers" $balance_buffers
 
 # Give every macro its own BUFx12, fed early from the ungated tree
