@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/larimar_umh.toml
 
-.PHONY: all ci test bench model model-test lint signoff-quick signoff-early signoff clean synth-units
+.PHONY: all ci test bench model model-test lint signoff-quick signoff-early signoff final-checks clean synth-units
 
 all: place
 
@@ -43,9 +43,20 @@ signoff-quick:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/larimar_umh/place.odb
 
-# Whole sign-off on the finished layout, recorded in runs/signoff.csv
+# Own checks of the finished layout: floorplan rules, utilization, SLVT and
+# spares, scan shift, four-state reset and clock figures
+final-checks: finish
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/final.def --flow flow
+	$(MAKE) scan-sim xsim
+	$(MAKE) clock-figures
+
+# Whole sign-off on the finished layout, recorded in runs/signoff.csv, then
+# the own checks; a failure of either fails the target
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
 
 # What CI runs
 ci test:
