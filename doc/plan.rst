@@ -1086,22 +1086,42 @@ Clock tree and routing
 ``flow/cts.tcl`` builds the trees of ``clk`` and ``ref_clk`` on the placed
 design, with ``BUFx12`` in LVT for the root and every level. Clock wires are
 estimated with the RC of M5 (19 ohm/um) instead of the platform's average of
-51 ohm/um, because the tree is routed on M4 to M7. Each clock gate gets a
-subtree of its own under the ungated tree.
+51 ohm/um, because the tree is routed on M4 to M7.
+
+Before the tree is built, every clock gate with more than 48 registers is
+split into gates of at most 48, each placed at the centre of a cluster of
+nearby registers found by cutting the group in halves along its longer
+side. Synthesis gives one gate to each enable, up to 2,323 registers, and
+the tree builder clocks such a gate as early as its own subtree is deep,
+which its enable path loses. The split added 175 gates to the 168 of
+synthesis.
+
+The builder balances the gated subtrees against the ungated tree only
+coarsely, so whole groups of registers arrive 50 ps to 100 ps early. After
+the tree, every clock gate whose registers are early at SS gets ``BUFx12``
+delay buffers at its clock pin, and then every leaf buffer whose registers
+are still early gets them at its input, one buffer for each 27 ps below the
+80th percentile of the register latencies. This took the register skew from
+202 ps to 119 ps at SS and from 151 ps to 88 ps at FF, for 418 buffers.
+
+The four gates of the host output register (``u_merge.u_output_gate``) get
+four more delay buffers, about 100 ps. ``host_write_ready`` arrives 515 ps
+into the cycle and reaches their enables through two gates and a buffer
+tree, while the registers behind them keep about 670 ps of setup slack on
+their inputs and drive their ports with some 300 ps to spare.
 
 The 30 macro clock pins are taken off ``clk`` before the tree is built and
 are given their own drivers afterwards. A macro clock pin loads 25 fF, as
 much as 50 flops, so the macros cannot share a leaf net without slowing it.
 Each macro gets one ``BUFx12`` beside its pin edge (the regfiles drive
-``rclk`` and ``wclk`` from the same buffer). The buffer is fed from the tree
-three buffers above the ungated leaf buffer nearest the macro, so the macro
-sees the clock ahead of the registers that drive its inputs. This is meant to
-give the 15 ps to 25 ps of early macro clock in the timing budget without a
-hold buffer on each macro input. In the first run it gave only 4 ps against
-the mean register at FF, and 443 macro inputs still missed hold before repair
-(``runs/cts_first.rst``). A macro buffer fed higher in the tree arrives
-earlier, at the cost of the flop to macro setup paths, which keep about
-700 ps.
+``rclk`` and ``wclk`` from the same buffer), fed from an ungated tree net so
+that the macro sees the clock 40 ps before the mean register at SS. The
+buffer and its load take 50 ps to 85 ps at SS, so the stage hangs each
+buffer once, measures that delay, and then picks the nearest tree net whose
+arrival plus the measured delay lands closest below the target, with delay
+buffers for any whole step left over. The first tree fed every macro three
+buffers above its nearest leaf and gave only 4 ps against the mean register
+at FF (``runs/cts_first.rst``).
 
 Once the tree is built the session sets ``clock_tree_built`` and reads the
 functional SDC again, so that the port budgets count from the mean clock
@@ -1123,10 +1143,13 @@ arrival at the registers. Timing then uses two corners in one session:
      - Typical view, derated 10%
      - Hold
 
-Setup is repaired at the slow corner, and hold at both corners with a margin
-of 10 ps, which allows for the difference between the estimated wires and
-sign-off's extracted ones. Setup repair is the slow step, because with
-propagated clocks at two corners each move costs about 0.7 s. The
+Setup is repaired at the slow corner in up to four rounds, each on the worst
+tenth of the failing endpoints, until a round gains less than 5 ps and 5% of
+the total. Hold is repaired at both corners with a margin of 10 ps, which
+allows for the difference between the estimated wires and sign-off's
+extracted ones, and with the RVT delay cells (``HB1xp67`` to ``HB4xp67``)
+freed for that step alone. With plain buffers the first tree of this flow
+took 15,227 hold buffers. The
 stage writes ``6_1_tree.odb`` after the tree and ``6_cts.odb`` after repair
 and legalization, and ``reports/cts_summary.txt`` gives the insertion delay
 and skew of each clock at each corner, the mean arrival at the macros, the
@@ -1136,7 +1159,11 @@ after repair.
 ``flow/route.tcl`` routes signals on M2 to M7 and clocks on M4 to M7. M1
 carries only cell pins and rails. Global routing keeps a quarter of every
 layer for the detailed router and stops the stage on any overflow, with the
-congestion in ``reports/congestion.rpt``. The ASAP7 technology LEF has no
+congestion in ``reports/congestion.rpt``. Setup is repaired again on the
+global routes in two rounds and hold once, because long wires read slower
+there than on the placement estimate. The moved and new cells are legalized
+inside incremental routing, and the repair runs outside it, because a
+repair inside it stopped the router with GRT-0228. The ASAP7 technology LEF has no
 antenna rules, so ``repair_antennas`` finds nothing here. The rows are
 filled with decap and filler cells of all three flavours before detailed
 routing, because cells added after routing can break spacing to the wires
