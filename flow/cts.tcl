@@ -140,27 +140,14 @@ balance_groups clk slow [dict keys $leaves] $balance_step 0.8 BUFx12_ASAP7_75t_L
 detailed_placement
 estimate_parasitics -placement
 
-# Clock the host output registers 100 ps late
-# host_write_ready arrives 515 ps into the cycle and enables the output
-# gates through two gates and a buffer tree, which missed by 116 ps on the
-# first tree. The registers behind these gates keep about 670 ps of setup
-# on their inputs and drive ports with 300 ps to spare, so the gates get
-# four delay buffers at their clock pins.
-foreach inst [$block getInsts] {
-    if {[string match {u_merge.u_output_gate.u_icg*} [$inst getName]]} {
-        delay_pin [$inst getName] CLK 4 BUFx12_ASAP7_75t_L
-    }
-}
-detailed_placement
-estimate_parasitics -placement
 figure "clock balance buffers" $balance_buffers
 
 # Give every macro its own BUFx12, fed early from the ungated tree
 # A macro clock pin loads 25 fF, as much as 50 flops, so the macros cannot
 # share a leaf net. Each gets a buffer beside its pins, fed from the nearest
 # ungated tree net whose clock, through the new buffer, reaches the macro
-# 40 ps before the mean register at SS (about 25 ps at FF). That covers the
-# macro's derated input hold without a buffer on each input pin.
+# 25 ps before the mean register at FF, where the macro's derated input
+# hold binds. That covers the hold without a buffer on each input pin.
 proc ungated {net} {
     while {[llength [$net getBTerms]] == 0} {
         set driver ""
@@ -185,8 +172,9 @@ proc output_arrival {inst corner} {
     }
     return [expr {[dict get $times clk $corner] * 1e12}]
 }
-set register_mean [mean_of [dict values [register_latencies clk slow]]]
-set macro_target [expr {$register_mean - 40.0}]
+set register_mean [mean_of [dict values [register_latencies clk fast]]]
+set macro_target [expr {$register_mean - 25.0}]
+set macro_step 17.0
 set sources {}
 foreach inst [$block getInsts] {
     if {![string match BUFx12* [[$inst getMaster] getName]]} {
@@ -196,8 +184,8 @@ foreach inst [$block getInsts] {
     if {[$net getSigType] ne "CLOCK" || ![ungated $net]} {
         continue
     }
-    set arrival [output_arrival $inst slow]
-    if {$arrival ne "" && $arrival <= $macro_target && $arrival > $macro_target - 200.0} {
+    set arrival [output_arrival $inst fast]
+    if {$arrival ne "" && $arrival <= $macro_target && $arrival > $macro_target - 120.0} {
         lappend sources [list $inst $arrival]
     }
 }
@@ -228,7 +216,7 @@ proc macro_arrival {iterm} {
     sta::worst_slack_cmd max
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [expr {[dict get $times clk slow] * 1e12}]
+    return [expr {[dict get $times clk fast] * 1e12}]
 }
 
 # Hang each macro on a buffer of its own, first by a guessed buffer delay
@@ -237,7 +225,7 @@ set macro_buffers 0
 set macro_buffer {}
 dict for {inst pins} $macro_pins {
     lassign [[lindex $pins 0] getAvgXY] found x y
-    lassign [pick_source $sources $x $y [expr {$macro_target - 60.0}]] source arrival
+    lassign [pick_source $sources $x $y [expr {$macro_target - 40.0}]] source arrival
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$macro_buffers]
     set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
     $net setSigType CLOCK
@@ -257,7 +245,7 @@ estimate_parasitics -placement
 
 # Move each buffer to the source that its measured delay calls for
 # The buffer and its wire to one or two 25 fF clock pins take 50 ps to
-# 90 ps at SS, so the delay is measured on the first hookup and the source
+# 85 ps at SS, so the delay is measured on the first hookup and the source
 # picked again, with delay buffers for what is left over.
 dict for {inst entry} $macro_buffer {
     lassign $entry buffer source arrival
@@ -268,7 +256,7 @@ dict for {inst entry} $macro_buffer {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect [[$source findITerm Y] getNet]
-    set count [expr {int(floor(($macro_target - $delay - $arrival) / $balance_step + 0.5))}]
+    set count [expr {int(floor(($macro_target - $delay - $arrival) / $macro_step + 0.5))}]
     if {$count > 0} {
         delay_pin [$buffer getName] A $count BUFx12_ASAP7_75t_L
     }
@@ -348,10 +336,11 @@ set cells_after_setup [llength [$block getInsts]]
 
 # Repair hold at both corners with the delay cells
 # Hold keeps a 10 ps margin for the difference to sign-off's extracted
-# timing, and may cost setup slack where setup already fails. With plain
-# buffers alone the first tree took 15,227 hold buffers.
+# timing. With plain buffers alone the first tree took 15,227 hold buffers,
+# and with the delay cells allowed to cost setup, they took the worst setup
+# path from -87 ps to -209 ps, so setup now bounds the hold repair.
 free_hold_cells
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10
 set_repair_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
 figure "cells added by setup repair" [expr {$cells_after_setup - $cells_before}]
