@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 # Repair hold, then setup, on the extracted wires
 set_repair_cells
 free_hold_cells
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 5
 set_repair_cells
 repair_timing -setup -repair_tns 10 -phases LEGACY
 

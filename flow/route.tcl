@@ -43,7 +43,7 @@ set_repair_cells
 repair_timing -setup -repair_tns 10 -phases LEGACY
 repair_timing -setup -repair_tns 10 -phases LEGACY
 free_hold_cells
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10
 set_repair_cells
 global_route -start_incremental
 detailed_placement
