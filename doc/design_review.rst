@@ -9,10 +9,11 @@ case. Every finding of the review led to a change in the plan and the
 specification. Later changes to the architecture were reviewed in the same
 way (R1 and R2).
 
-Rows M1 to M4 and T1 to T3 are faults that later work found in the design
-itself. The M rows came from the protocol models and the testbench, and the T
-rows from the response path's latency and rate figures. Each was fixed, or
-accepted and specified, as its row says.
+Rows M1 to M4, T1 to T3 and P1 to P2 are faults that later work found in the
+design itself. The M rows came from the protocol models and the testbench,
+the T rows from the response path's latency and rate figures, and the P rows
+from the clock tree and routing runs. Each was fixed, or accepted and
+specified, as its row says, except P1 and P2, which are open.
 
 The last column names the testbench run (``test=NAME`` of
 ``scripts/run_bench.sh``), the Murphi models (``make model``) or the flow run
@@ -234,3 +235,27 @@ that needs a later stage of the flow is marked as not run yet.
      - The reply is held until every read sized under the old value has been
        taken (commit ``85992aa``).
      - ``test=config`` passes
+   * - P1
+     - ``host_write_ready`` arrives 515 ps into the 943 ps cycle and enables
+       the clock gates of the 630 host output registers through a NOR, an
+       inverter and a buffer tree. The tree clocks those gates about 160 ps
+       before the mean register, so the path misses its setup by 116 ps at
+       SS after the tree, and repair cannot recover it.
+     - High
+     - Not fixed yet. The port's ready should reach only a few registers: a
+       two-line output queue whose read pointer alone is enabled by ready,
+       with the data driven from the queue. Clocking the output gates 100 ps
+       late was tried and dropped, because the hold cells that it called for
+       cost the output registers' own inputs 209 ps of setup.
+     - Setup at SS in ``func`` from the first full pass
+       (``runs/cts_balance.rst``), still failing
+   * - P2
+     - The scan chains are stitched by location before the clock tree, so
+       neighbouring flops of a chain sit under different leaf buffers. At FF
+       2,048 scan inputs missed hold before repair, by up to 74 ps, and cost
+       a large share of the hold buffers.
+     - Medium
+     - Not fixed yet. The chains should be ordered again after the tree, by
+       leaf buffer within each wedge, so that each scan path stays under one
+       leaf where it can.
+     - Hold buffer count after the tree (``runs/cts_balance.rst``)
