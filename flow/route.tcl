@@ -33,28 +33,6 @@ figure "TNS hold fast at global route (ps)" [format %.0f [total_negative_slack m
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_hold_paths.txt
 
-# Repair setup and hold on the global routes
-# Long wires read slower on the global routes than on the placement
-# estimate, so setup gets two rounds on the worst tenth of its endpoints,
-# and hold is repaired again with the delay cells. Only the legalization
-# runs inside the incremental routing, because a repair inside it stopped
-# the router with GRT-0228.
-set_repair_cells
-repair_timing -setup -repair_tns 10 -phases LEGACY
-repair_timing -setup -repair_tns 10 -phases LEGACY
-free_hold_cells
-repair_timing -hold -hold_margin 10
-set_repair_cells
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
-estimate_parasitics -global_routing
-figure "cells after repair at global route" [count_cells]
-figure "WNS setup slow after repair at global route (ps)" [format %.1f [worst_slack max slow]]
-figure "TNS setup slow after repair at global route (ps)" [format %.0f [total_negative_slack max slow]]
-figure "WNS hold fast after repair at global route (ps)" [format %.1f [worst_slack min fast]]
-figure "TNS hold fast after repair at global route (ps)" [format %.0f [total_negative_slack min fast]]
-
 # Repair antennas
 # The ASAP7 technology LEF states no antenna rules, so this finds nothing
 # today. It stays in place for a kit that does.
