@@ -1159,11 +1159,12 @@ after repair.
 ``flow/route.tcl`` routes signals on M2 to M7 and clocks on M4 to M7. M1
 carries only cell pins and rails. Global routing keeps a quarter of every
 layer for the detailed router and stops the stage on any overflow, with the
-congestion in ``reports/congestion.rpt``. Setup is repaired again on the
-global routes in two rounds and hold once, because long wires read slower
-there than on the placement estimate. The moved and new cells are legalized
-inside incremental routing, and the repair runs outside it, because a
-repair inside it stopped the router with GRT-0228. The ASAP7 technology LEF has no
+congestion in ``reports/congestion.rpt``. Detailed routing follows the
+global routes without repair in between. Setup reads about 150 ps worse on
+the global routes than on the placement estimate, but a repair there on
+83,000 cells ran over 40 minutes without ending its hold step, and a repair
+inside incremental routing stopped the router with GRT-0228. Timing after
+routing is left to the ECO stage on extracted wires. The ASAP7 technology LEF has no
 antenna rules, so ``repair_antennas`` finds nothing here. The rows are
 filled with decap and filler cells of all three flavours before detailed
 routing, because cells added after routing can break spacing to the wires
