@@ -40,3 +40,11 @@ clock-figures: | $(SS_LIBS) $(FF_LIBS)
 	  CORNER=$$corner ODB=$(BUILD_DIR)/final.odb SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/$$corner.spef) \
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/clock_figures_$$corner.log scripts/clock_figures.tcl || exit 1; \
 	done
+
+# Timing ECO on the routed layout, outside the default chain
+.PHONY: eco
+eco: $(BUILD_DIR)/8_eco.odb
+$(BUILD_DIR)/8_eco.inputs: flow/eco.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
+	$(record_inputs)
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.inputs $(BUILD_DIR)/7_route.odb | $(SS_LIBS) $(FF_LIBS)
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_eco.log flow/eco.tcl
