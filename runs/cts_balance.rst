@@ -101,10 +101,75 @@ The worst setup path after repair came from the port:
     10.8 0.2 1350.3 ^ u_merge.u_output_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
     -115.9 slack (VIOLATED)
 
-The registers behind that gate keep 668 ps of setup slack on their inputs,
-so the next stage (``4378e6c`` and ``c54e646``) clocks the output gates four buffers
-later, frees the RVT delay cells for hold repair, and hangs each macro by
-its measured buffer delay.
+Delay cells and macro hookup
+----------------------------
+
+``4378e6c`` frees the RVT delay cells (``HB1xp67`` to ``HB4xp67``) for
+hold repair alone and hangs each macro by its measured buffer delay, which
+is 50 ps to 85 ps at SS. ``c54e646`` also clocked the four output gates
+four buffers late, on a query that showed 668 ps of setup on the output
+registers' inputs. That query had matched two registers only. The run
+(``build/v2``) took 9,588 hold buffers, but the delay cells landed on the
+output registers' own inputs, whose select comes from ``skid_valid``
+through a 640-load buffer tree, and setup fell from -86.7 ps after setup
+repair to -209.3 ps after hold repair:
+
+::
+
+    1 2.2 66.1 114.7 740.1 ^ hold6878/Y (HB4xp67_ASAP7_75t_R)
+    ...
+    1 0.6 31.6 106.6 1516.9 v hold9031/Y (HB4xp67_ASAP7_75t_R)
+    1 1.6 48.3 119.7 1671.3 v hold9032/Y (HB4xp67_ASAP7_75t_R)
+    -209.3 slack (VIOLATED)
+
+``6dcff0f`` drops the output gate delay, keeps hold repair from costing
+setup, and aims the macros 25 ps ahead of the mean register at FF instead
+of 40 ps at SS. That run (``build/v2`` again) is the one routed:
+
+.. list-table:: After repair
+   :header-rows: 1
+
+   * - Figure
+     - ``46c5a22``
+     - ``c54e646``
+     - ``6dcff0f``
+   * - ``clk`` skew, SS / FF
+     - 118.8 / 88.0 ps
+     - 144.2 / 88.0 ps
+     - 118.8 / 88.0 ps
+   * - Macros ahead of the mean register, SS / FF
+     - 5.5 / -2.8 ps
+     - 24.0 / 6.7 ps
+     - 25.9 / 10.7 ps
+   * - Macro inputs missing hold before repair
+     - 1,210
+     - 977
+     - 503
+   * - Hold buffers
+     - 15,227
+     - 9,588
+     - 7,848
+   * - WNS / TNS setup, SS
+     - -115.9 / -3,320 ps
+     - -209.3 / -7,320 ps
+     - -116.2 / -2,942 ps
+   * - WNS / TNS hold, FF
+     - -41.6 / -244 ps
+     - +5.9 / 0 ps
+     - +5.8 / 0 ps
+   * - Cells
+     - 82,828
+     - 77,244
+     - 75,437
+   * - Stage time
+     - 36 min
+     - 34 min
+     - 41 min
+
+The macros still come only 10.7 ps ahead at FF, not 25 ps, because the
+source is picked on the arrival before the buffer's wire to it moves, and
+503 macro inputs needed hold cells. The worst setup path is the
+``host_write_ready`` path of design review row P1 (-116.2 ps).
 
 Not run: a tree with gates split further (16 registers, so that a gate
 drives its registers without a subtree), and clock-aware reordering of the
