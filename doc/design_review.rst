@@ -144,9 +144,12 @@ that needs a later stage of the flow is marked as not run yet.
      - The macros' clock arrival is planned so that their input hold is met
        without a buffer on each pin. ``CONTEXTS`` is set from the synthesized
        logic cell count, and the routed count is reported beside it.
-     - Hold buffer count after the clock tree and the routed cell count, not
-       run yet. ``CONTEXTS`` is 6, set from synthesis at each legal value
-       (commit ``9b893dd``).
+     - Hold buffer count after the clock tree (``runs/cts_balance.rst``):
+       the macros come 10.7 ps ahead of the mean register at FF, not the
+       planned 25 ps, so 503 macro inputs still needed hold cells, and the
+       tree took 7,848 hold cells in all (commit ``6dcff0f``). Not met.
+       ``CONTEXTS`` is 6, set from synthesis at each legal value (commit
+       ``9b893dd``).
    * - R1
      - ``rst_n`` rises close to a ``clk`` edge, and the first synchronizer
        stage goes metastable. Ready registers that take their reset from that
