@@ -9,6 +9,16 @@ read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# Give every tied input a tie cell of its own
+# Synthesis ties 1,148 macro data inputs to one TIELO and one TIEHI cell,
+# and the router stopped on the 635-pin tie net (DRT-0255). Each pin now
+# gets its own tie cell beside it. The spares keep their own RVT ties.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+check_placement -verbose
+figure "cells after tie repair" [count_cells]
+
 # Route signals on M2 to M7 and clocks on M4 to M7
 # M1 carries only the cell pins and the rails.
 set_routing_layers -signal M2-M7 -clock M4-M7
