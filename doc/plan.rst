@@ -1156,8 +1156,11 @@ and skew of each clock at each corner, the mean arrival at the macros, the
 macro inputs that miss hold, the hold buffer count and the slack before and
 after repair.
 
-``flow/route.tcl`` routes signals on M2 to M7 and clocks on M4 to M7. M1
-carries only cell pins and rails. Global routing keeps a quarter of every
+``flow/route.tcl`` first gives every tied input a tie cell of its own, since
+synthesis ties 1,148 macro data inputs to one ``TIELO`` and one ``TIEHI``
+cell and the router cannot complete a 635-pin tie net. It then routes
+signals on M2 to M7 and clocks on M4 to M7. M1 carries only cell pins and
+rails. Global routing keeps a quarter of every
 layer for the detailed router and stops the stage on any overflow, with the
 congestion in ``reports/congestion.rpt``. Detailed routing follows the
 global routes without repair in between. Setup reads about 150 ps worse on
