@@ -90,10 +90,14 @@ proc macros_of {block master} {
     }
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
+# Snap macros to the site grid, and in y to eight rows (2.16 um)
+# Eight rows are the least common multiple of the row height and the M4
+# track pitch, so every macro pin then lies on an M4 track. The router
+# cannot reach pins off the track grid (DRT-0418, then DRT-0255).
 proc put {inst x y orient} {
     global dbu margin site_width row_height
     set x [expr {$margin + floor(($x - $margin) / $site_width + 1e-6) * $site_width}]
-    set y [expr {$margin + floor(($y - $margin) / $row_height + 1e-6) * $row_height}]
+    set y [expr {$margin + floor(($y - $margin) / (8 * $row_height) + 1e-6) * 8 * $row_height}]
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
@@ -259,6 +263,20 @@ foreach inst $macros {
     }
     if {([$box xMin] - [$core xMin]) % round($site_width * $dbu) || ([$box yMin] - [$core yMin]) % round($row_height * $dbu)} {
         fail "$name is off the site grid"
+    }
+    set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    lassign [$track_grid getGridPatternY 0] track_origin track_count track_pitch
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+            set pin [$iterm getBBox]
+            if {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch} {
+                incr off_track
+            }
+        }
+    }
+    if {$off_track} {
+        fail "$name has $off_track pins off the M4 tracks"
     }
 }
 foreach inst $macros {
