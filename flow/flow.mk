@@ -104,11 +104,18 @@ place-snapshot:
 check-floorplan: $(BUILD_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --flow flow
 
-# The check must reject a placed L with one macro turned
+# The check must reject a placed L with one macro turned, and one with a
+# macro's pins off the M4 tracks, each on its own rule
 check-floorplan-case:
 	@mkdir -p $(BUILD_DIR)/cases
 	python3 tests/cases/turned_macro.py $(BUILD_DIR)/cases/turned_macro.def
-	! python3 scripts/check_floorplan.py --def $(BUILD_DIR)/cases/turned_macro.def --flow flow
+	! python3 scripts/check_floorplan.py --def $(BUILD_DIR)/cases/turned_macro.def --flow flow > $(BUILD_DIR)/cases/turned_macro.log
+	grep -q "^FAIL  macro orientation" $(BUILD_DIR)/cases/turned_macro.log
+	test $$(grep -c "^FAIL" $(BUILD_DIR)/cases/turned_macro.log) -eq 1
+	python3 tests/cases/off_track_macro.py $(BUILD_DIR)/cases/off_track_macro.def
+	! python3 scripts/check_floorplan.py --def $(BUILD_DIR)/cases/off_track_macro.def --flow flow > $(BUILD_DIR)/cases/off_track_macro.log
+	grep -q "^FAIL  macro pin tracks" $(BUILD_DIR)/cases/off_track_macro.log
+	test $$(grep -c "^FAIL" $(BUILD_DIR)/cases/off_track_macro.log) -eq 1
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

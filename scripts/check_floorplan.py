@@ -54,6 +54,25 @@ def read_lef_sizes(paths):
     return sizes, kinds
 
 
+def read_pin_rows(paths):
+    """Centre heights of the M4 signal pins of each block, from its origin."""
+    rows = {}
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            if "CLASS BLOCK" not in macro.group(2):
+                continue
+            centres = []
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", macro.group(2), re.S):
+                if re.search(r"USE (POWER|GROUND)", pin.group(2)):
+                    continue
+                for rect in re.findall(r"LAYER M4 ;\s*RECT ([-\d. ]+);", pin.group(2)):
+                    _, y0, _, y1 = map(float, rect.split())
+                    centres.append((y0 + y1) / 2)
+            rows[macro.group(1)] = centres
+    return rows
+
+
 def sections(text, name):
     found = re.search(r"^%s\b.*?;(.*?)^END %s" % (name, name), text, re.S | re.M)
     return found.group(1) if found else ""
@@ -64,6 +83,8 @@ def read_def(path):
     design = {}
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     scale = float(design["units"])
+    tracks = re.search(r"^TRACKS Y (\S+) DO \d+ STEP (\S+) LAYER M4 ;", text, re.M)
+    design["tracks"] = (float(tracks.group(1)) / scale, float(tracks.group(2)) / scale) if tracks else None
     die = [float(v) / scale for v in re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
     design["die"] = die
     design["rows"] = []
@@ -259,6 +280,24 @@ def main():
     # Macro orientation
     turned = ["%s %s" % (name, orient) for name, (_, _, orient) in macros.items() if orient not in MACRO_ORIENTS]
     check.result("macro orientation", not turned, "%d macros, %d turned %s" % (len(macros), len(turned), " ".join(turned[:5])))
+
+    # Macro pins on the M4 tracks, since the router cannot reach pins off them
+    pin_rows = read_pin_rows([path for path in lefs if os.path.basename(path).startswith("fake")])
+    off_track = []
+    if design["tracks"] is None:
+        check.result("macro pin tracks", False, "the DEF has no M4 tracks")
+    else:
+        start, step = design["tracks"]
+        for name, (master, box, orient) in macros.items():
+            if orient not in MACRO_ORIENTS:
+                continue
+            height = sizes[master][1]
+            for centre in pin_rows.get(master, []):
+                y = box[1] + (height - centre if orient in ("S", "FS") else centre)
+                if abs((y - start) / step - round((y - start) / step)) > 0.01:
+                    off_track.append(name)
+                    break
+        check.result("macro pin tracks", not off_track, "%d macros with pins off the M4 tracks %s" % (len(off_track), " ".join(off_track[:5])))
 
     # Pin sides
     def side_of(x, y):
