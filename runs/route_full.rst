@@ -66,5 +66,58 @@ macro data inputs across the die, and a ``TIEHIx1`` drives 513 more. From
 routing (``repair_tie_fanout``). The fix belongs in the placement stage,
 where it will move when placement is next run.
 
-The third attempt, with the tie cells split and twelve threads, is the
-routed database of the first full pass. Its figures follow.
+Macro pins off the track grid
+-----------------------------
+
+The third attempt split the tie nets (1,144 tie cells, 76,581 cells in
+all) and ran on twelve threads. Global routing took 6.8 minutes with no
+overflow; setup on the global routes was -249.1 ps (TNS -25,837 ps) and
+hold at FF -87.4 ps (TNS -20,393 ps). Pin access took about six minutes,
+and the first pass of the router stopped again, on 33 nets:
+
+::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_ingress.g_prefix\[0\].u_low.read_data\[15\] in worker of routeBox ( 31920 127680 ) ( 35910 131670 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net clknet_macro_20 in worker of routeBox ( 199500 207480 ) ( 203490 211470 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net net13546 in worker of routeBox ( 199500 199500 ) ( 203490 203490 ).
+
+Every failing box lay on the pin edge of a mirrored macro of the lower
+prefix row (``g_prefix[0]`` and ``[2]`` low, ``g_context[1]``). Both
+attempts had also warned 1,000 times, before the message limit, that
+macro pins lay off the routing grid:
+
+::
+
+    [WARNING DRT-0418] Term ... has no pins on routing grid
+
+    267 u_ingress.g_context\[1\].u_context.u_macro
+    523 u_ingress.g_prefix\[0\].u_low.u_macro
+    210 u_ingress.g_prefix\[1\].u_low.u_macro
+
+All macro pins are on M4, 0.288 um apart, with centres 60 nm above a
+multiple of 48 nm from the macro's origin. The M4 tracks lie at 12 nm plus
+multiples of 48 nm, so a macro's pins are on the tracks only when its
+origin is a multiple of 48 nm. The floorplan snapped macros to the 270 nm
+rows alone. The upper prefix row at 213.84 um happened to be on the
+tracks, and the lower row at 125.55 um and the key macros at 71.82 um and
+122.85 um were not: nine macros in all, as an own check of the floorplan
+of ``deff5ea`` shows:
+
+::
+
+    FAIL u_ingress.g_context\[1\].u_context.u_macro has 266 pins off the M4 tracks
+    FAIL u_ingress.g_prefix\[0\].u_low.u_macro has 522 pins off the M4 tracks
+    ...
+    FAIL u_search.g_key\[3\].u_key.u_macro has 520 pins off the M4 tracks
+    checked, 9 macros off the tracks
+
+From ``485b087`` the floorplan snaps macros in y to eight rows (2.16 um,
+the least common multiple of the row height and the M4 pitch) and stops
+on any macro pin off the M4 tracks, and ``scripts/check_floorplan.py`` has
+the same rule with a case that must fail on it (``make
+check-floorplan-case``). On the new floorplan the check passes for all 22
+macros. The placement, tree and routing of that floorplan were started
+in ``build/larimar_umh`` and had not ended when this record was written.
+
+Not run: detailed routing to its end, antenna repair on a routed
+database, fill check, GDS, the finishing stage and the full sign-off.
