@@ -34,3 +34,26 @@ coverage 99.6% of lines and 99.5% of branches. The early run took about
 
 The machine was shared with other runs at the time, so the times are upper
 figures.
+
+Run at 8132409
+--------------
+
+A third clean clone of commit ``8132409`` ran ``.ci/run`` with an empty
+environment apart from the tool paths and ``HOME`` unset, at a lower
+priority beside a clock tree and a routing run. It passed in about
+33 minutes:
+
+::
+
+    ci: PASS four-state reset simulation
+    xsim-case: PASS, the check failed on the unreset event_valid as it must
+    ci: PASS early sign-off
+    ci: PASS scan shift simulation
+    scan-sim-case: swapped netlist fails on chain 7 by load, as it must
+    ci: PASS signoff function checks
+    ci: 7 passed, 0 failed
+
+The scan shift simulation passed all 17 chains of the placed netlist, and
+the function checks repeated 99.6% of lines, 99.5% of branches and 29 of
+30 mutants (18 of 20 in control). The floorplan fix of ``485b087`` and the
+two floorplan cases came after this run.

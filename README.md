@@ -20,49 +20,65 @@ what covers each.
 ## Status
 
 The RTL, the testbench, the reference and protocol models, the constraints and
-the flow through placement are in place at full size: the one level
+the whole flow from synthesis to GDS are in place at full size: the one level
 `larimar_umh` with every unit, all 22 macros, both modes and the 1.06 GHz clock.
 `CONTEXTS` is 6 (runs/contexts.rst). Every testbench run passes, and sign-off's
-lock, design, bench, coverage and mutants checks pass; CI holds them, with the
-flow through placement, the floorplan and scan check and the early sign-off run.
+lock, design, bench, coverage and mutants checks pass. CI holds them, with the
+flow through placement, the floorplan and scan check, the scan shift and
+four-state reset simulations and the early sign-off run.
 
-The block is **not signed off**. Placed setup at SS meets its placement goal
-with ideal clocks. The clock tree, routing and GDS stages are first drafts: a
-first tree was built and a trial global route had no overflow
-(runs/cts_first.rst, runs/route_first.rst), but repair after the tree and
-detailed routing did not finish, and the full sign-off run has not been made. signoff/pending lists every open
-item with its figure.
+The RTL is frozen at commit `9b893dd`: no file in rtl/ has changed since, and
+an RTL change now needs a reason from a report, a review or a failing test.
+One such reason is on record and not yet acted on (design review row P1, the
+`host_write_ready` path to the output clock gates). runs/outline.rst gives the
+outline that 50% starting utilization gives from the measured cell area.
+
+The block is **not signed off**, and the first full pass is not complete. The
+clock tree with split gates, balancing and macro clocks planned for hold is in
+place (runs/cts_balance.rst), and global routing has no overflow, but detailed
+routing stopped on the pins of nine macros that lay off the M4 tracks
+(runs/route_full.rst). The floorplan now snaps macros to the tracks and checks
+it (`485b087`). No routed database, GDS or full sign-off run exists yet, so
+signoff/pending lists every layout check as open with the figure that stands
+for it.
 
 ## Targets and measured results
 
 Figures name the run that made them and its commit. Bench, coverage and
 mutant figures come from sign-off's function checks (`--only
 bench,coverage,mutants`); the bench figures were the same on `9b893dd` and
-`6741ef2`. Layout figures from the placement
-run `place_ports` (runs/place_ports.rst) on commit `b18b771`, which holds the
-same RTL. Placement figures use ideal clocks and placement parasitics, and the
-macros' figures rest on their typical-only views, so they are estimates.
+`6741ef2`. Placement figures come from commit `deff5ea`, clock tree figures
+from the tree of `6dcff0f` on that placement, and global route figures from
+its third routing attempt (`2c85b4d`). They use estimated wires, and the
+macros have only typical views, so every timing figure is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, `func`, 0.943 ns | no worse than -47 ps placed; 0 at sign-off | +2.6 ps placed, TNS 0 | place_ports, `b18b771` |
-| Hold at SS and FF | 0 | -109 ps at FF after the first tree, before repair | cts_first, placement of `0baca49` |
-| Setup and hold in `shift` | 0 | not run | |
+| Setup at SS, `func`, 0.943 ns | 0 at sign-off | +2.3 ps placed (ideal clocks); -116.2 ps, TNS -2,942 ps after the tree; -249.1 ps on the global routes | place, `deff5ea`; cts_balance, `6dcff0f`; route_full, `2c85b4d` |
+| Hold at SS and FF | 0 | +10.8 ps at SS, +5.8 ps at FF after the tree; -87.4 ps at FF on the global routes | cts_balance, `6dcff0f`; route_full, `2c85b4d` |
+| Setup and hold in `shift` | 0 | not run (no routed database) | |
+| Hold buffers after the tree | no buffer on each macro input | 7,848 delay cells; 503 macro inputs still needed one | cts_balance, `6dcff0f` |
+| Clock skew and insertion, `clk` | | 118.8 / 88.0 ps skew, 530.9 / 327.3 ps insertion at SS / FF | cts_balance, `6dcff0f` |
+| Macro clock ahead of the mean register at FF | 15 to 25 ps | 10.7 ps | cts_balance, `6dcff0f` |
 | Logic cells at synthesis | about 50,000 | 55,093 at `CONTEXTS` = 6 (+10.2%) | runs/contexts.rst, `11274cf` |
-| Cells after placement | | 64,663 with port buffers, spares and repair | place_ports, `b18b771` |
+| Cells after placement, tree and tie split | | 64,646 placed; 75,437 after the tree; 76,581 with the tie cells | place, `deff5ea`; `6dcff0f`; `2c85b4d` |
+| Cells after routing | | not routed yet | |
 | SRAM macros | 22 | 22 | every run |
-| Starting utilization on the L | 50% | 51.5% | place_ports, `b18b771` |
-| SLVT share of cells | at most 28% | 1.4% | place_ports, `b18b771` |
-| Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.79%, worst 18.4 um | place_ports, `b18b771` |
-| Static IR drop per rail | at most 2% | not run | |
+| Starting utilization on the L | 50% | 51.5% | place, `deff5ea` |
+| Outline at 50% | | 345.81 x 304.70 um, L of 90,615 um2 | runs/outline.rst, `deff5ea` |
+| SLVT share of cells | at most 28% | 1.4% | place, `deff5ea` |
+| Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.80%, worst 18.4 um | place, `deff5ea` |
+| Global route overflow | 0 | 0 | route_full, `2c85b4d` |
+| Router violations, DRC, LVS, antennas | clean | not run: detailed routing stopped (DRT-0255) | route_full, `2c85b4d` |
+| Static IR drop per rail, power | at most 2% | not run | |
+| Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 pass the shift simulation on the placed netlist | make scan-sim, CI at `8132409` |
+| Control outputs after reset | never unknown | 6 of 6 known on the RTL and the placed netlist | make xsim, CI at `8132409` |
 | Search result after acceptance | at most 72 cycles | 70 | test=workload, `9b893dd` |
 | Response flit to host port | at most 8 cycles | 7 | test=workload, `9b893dd` |
 | Ingress flits per 1000 cycles | at least 980 | 999 | test=workload, `9b893dd` |
 | Host lines per 1000 cycles | at least 980 | 991 | test=workload, `9b893dd` |
-| Coverage, lines and branches | at least 90% each | 99.6%, 99.5% | sign-off coverage, `6741ef2` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, `6741ef2` |
-| Global route overflow | 0 | 0 (trial on the tree before repair) | route_first, placement of `0baca49` |
-| Detailed routing, DRC, LVS, antennas, power | clean | not run | |
+| Coverage, lines and branches | at least 90% each | 99.6%, 99.5% | sign-off coverage, CI at `8132409` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, CI at `8132409` |
 
 The protocol models (`make model`) pass with all nine seeded faults caught, and
 the long stamp-wrap run passes (`scripts/run_bench.sh --long`).
@@ -71,12 +87,16 @@ the long stamp-wrap run passes (`scripts/run_bench.sh --long`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command that CI runs (`.ci/run`): model tests, sign-off's function checks (lock, design, bench, mutants), the flow through placement, the floorplan and scan check with its failing case, and the early sign-off run on the placed database |
+| `make ci` | The test command that CI runs (`.ci/run`): model tests, sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement, the floorplan and scan check, the scan shift and four-state reset simulations, each with its failing case, and the early sign-off run on the placed database |
 | `make bench` | The eleven testbench runs on the RTL (`scripts/run_bench.sh`; `--long` adds the stamp-wrap run) |
 | `make model` | The two Murphi protocol models and their seeded faults (outside CI) |
 | `make place` | Synthesis, scan, floorplan, power grid and placement into build/larimar_umh/ (`CONTEXTS=N` and `FLOW_THREADS=N` may be given) |
-| `make cts`, `make route`, `make finish` | Clock tree, routing and the finished layout with its GDS (first drafts, see runs/cts_first.rst and runs/route_first.rst) |
-| `make signoff` | Builds to the finished layout and runs the whole sign-off, recording its figures in runs/signoff.csv |
+| `make cts`, `make route`, `make finish` | Clock tree, routing and the finished layout with its GDS (runs/cts_balance.rst, runs/route_full.rst) |
+| `make eco` | Timing ECO on the routed layout on extracted wires (written, not run yet) |
+| `make signoff` | Builds to the finished layout, runs the whole sign-off, recording its figures in runs/signoff.csv, and then `make final-checks` |
+| `make final-checks` | The own checks of the finished layout: floorplan rules with utilization, SLVT and spares, the scan shift and four-state simulations on `final.v`, and clock insertion and skew per corner |
+| `make scan-sim`, `make scan-sim-case` | Scan shift simulation through all 17 chains of the latest netlist, and its broken and reordered chains that must fail |
+| `make xsim`, `make xsim-case` | Four-state reset simulation in Icarus of the RTL and the latest netlist, and its unreset valid that must fail |
 | `make synth-units` | Cells of each unit from a synthesis that keeps the hierarchy |
 | `make check-floorplan` | Utilization on the L, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
 | `make lint` | Verilator lint of the RTL |
@@ -88,7 +108,7 @@ from the committed files.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. It also uses Yosys with read_slang, OpenROAD and
-OpenSTA, Verilator, KLayout's Python module, Python 3 with pytest, and the ASAP7
+OpenSTA, Verilator, Icarus Verilog, KLayout's Python module, Python 3 with pytest, and the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
 `make model` needs Debian's `rumur`.
 
@@ -97,11 +117,11 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place
 | Folder | Contents |
 | --- | --- |
 | rtl/ | SystemVerilog RTL, one module per file; rtl/macros/ holds the behavioural models of the four macros |
-| tb/ | The self-checking top-level testbench |
+| tb/ | The self-checking top-level testbench, and the benches of the scan shift and four-state simulations |
 | model/ | The Python reference model with its tests, and the Murphi protocol models |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD scripts, one for each stage, and their make rules |
-| scripts/ | Bench runner, CI script, floorplan and scan check, case generator |
+| scripts/ | Bench runner, CI script, floorplan and scan check, scan shift and four-state simulations, clock figures, layout pictures, case generator |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
 | runs/ | Run table, run records, layout picture and report excerpts |
 | tests/cases/ | Inputs that the project's own checks read |
