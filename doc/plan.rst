@@ -992,6 +992,15 @@ are used, because the fakeram pins sit on the left edge on M4.
        facing pairs with a 10 um channel each
      - MY, R0
 
+Every macro origin is snapped down to a multiple of eight rows (2.16 um)
+above the core edge in y. Eight rows are the least common multiple of the
+0.27 um row and the 48 nm M4 track pitch, and every macro pin is an M4 pin
+60 nm above a multiple of 48 nm, so the pins then lie on the M4 tracks. The
+router cannot reach pins that lie between tracks: before this rule, nine
+macros had their pins off the tracks, and detailed routing stopped on them
+(``runs/route_full.rst``). The floorplan stage and ``make check-floorplan``
+both fail on any macro pin off the tracks.
+
 Rows are cut 2 um around every macro, which is also the halo of the macro
 power grids. Soft blockages cover the gap between the two prefix rows, the
 gap between the key rows, and the strip between the prefix array and the
@@ -1278,8 +1287,9 @@ Every OpenROAD stage reads the SS Liberty files of the three flavours and
 the macros' views, and uses 6 threads (``FLOW_THREADS``). Each stage stops
 with an error when a ``get_*`` in the SDC matches nothing, when
 ``check_setup`` reports an unclocked register or an unconstrained endpoint,
-when a macro is turned, overlaps another, lies off the site grid, outside
-the core or in the notch, and when a supply pin is unconnected. Signals are
+when a macro is turned, overlaps another, lies off the site grid, has a pin
+off the M4 tracks, lies outside the core or in the notch, and when a supply
+pin is unconnected. Signals are
 routed on M2 to M7 and clocks on M4 to M7.
 
 From a clean checkout ``make place`` took 24.5 minutes with 8 threads (as in
