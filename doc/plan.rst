@@ -1452,7 +1452,26 @@ The 8-cycle response bound is judged only in runs whose host port is always
 ready, because lines left waiting by a stall delay later flits. Counter reads
 taken while traffic moves are checked against the events within
 120 cycles of the packet and its reply, and exactly once the design is quiet.
-Scan and four-state simulation are not covered by this bench.
+Scan and four-state simulation are not covered by this bench. Two own
+checks run on a gate-level netlist instead, the placed one in CI and
+``final.v`` in ``make final-checks``:
+
+- ``make scan-sim`` (``scripts/scan_shift.py``) builds the netlist in
+  Verilator with simplified copies of the kit's cell models (the logic word
+  for word, the flop and latch tables as plain processes), shifts position
+  codes, a random load, walking bits and a flush through all 17 chains in
+  shift mode, and reads every flop against the chain order that
+  ``flow/place.tcl`` writes to ``reports/scan_chains.txt``. ``make
+  scan-sim-case`` cuts one chain and swaps two flops of another, and each
+  must fail on its own chain.
+- ``make xsim`` (``scripts/xsim.py``) runs the RTL and the netlist in Icarus
+  from all-unknown flops, holds both resets for 100 cycles, idles 300 cycles
+  with the sinks not ready and 100 with them ready, and fails on any of the
+  six control outputs that is unknown or wrong during and after reset.
+  Icarus rejects the whole-array assignments of ``rank_q`` and ``older_q``
+  in ``umh_search.sv``, so the check simulates a run-time copy with those
+  two lines written element by element, and says so. ``make xsim-case``
+  removes the reset of ``event_valid`` and must fail on it.
 
 The ``wrap`` run needs 65,536 searches, about 5.5 million cycles and about
 2 minutes (122 s at commit ``9b893dd``), so it is left out of the sign-off
