@@ -11,7 +11,7 @@ cts_first,0baca49,cts (tree before repair),-357.0,-118503,-109.1,not run,not run
 groute_trial,0baca49,global route (tree before repair),-341.2,-183163,-250.2,0,not run,,
 place_chains,deff5ea,place,2.3,0,not run,not run,not run,10922,64646
 cts_stock_tree,df8d4f9,cts (tree before repair),-358.1,-12277,-106.1,not run,not run,,
-cts_split_gates,46c5a22 (split only),cts (tree before repair),-641.6,-26958,-148.6,not run,not run,,
+cts_split_gates,working copy,cts (tree before repair),-641.6,-26958,-148.6,not run,not run,,
 cts_balanced,46c5a22,cts,-115.9,-3320,-41.6,not run,not run,,82828
 cts_delay_cells,c54e646,cts,-209.3,-7320,5.9,not run,not run,,77244
 cts_macro_ff,6dcff0f,cts,-116.2,-2942,5.8,not run,not run,,75437
