@@ -19,3 +19,4 @@ route_repair_groute,17c90b6,global route repair (stopped),-97.1,,-150.8,0,not ru
 route_ties,9080578,detailed route (stopped DRT-0255),-232.6,-25049,-47.9,0,not run,,75437
 route_tie_split,2c85b4d,detailed route (stopped DRT-0255),-249.1,-25837,-87.4,0,not run,,76581
 ci_clean_clone,8132409,place,2.3,0,not run,not run,not run,10922,64646
+place_tracks,485b087,place,1.6,0,not run,not run,not run,10923,64687
