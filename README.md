@@ -38,7 +38,8 @@ clock tree with split gates, balancing and macro clocks planned for hold is in
 place (runs/cts_balance.rst), and global routing has no overflow, but detailed
 routing stopped on the pins of nine macros that lay off the M4 tracks
 (runs/route_full.rst). The floorplan now snaps macros to the tracks and checks
-it (`485b087`). No routed database, GDS or full sign-off run exists yet, so
+it (`485b087`), and that floorplan places with every rule passing
+(runs/place_tracks.rst). No routed database, GDS or full sign-off run exists yet, so
 signoff/pending lists every layout check as open with the figure that stands
 for it.
 
@@ -54,7 +55,7 @@ macros have only typical views, so every timing figure is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, `func`, 0.943 ns | 0 at sign-off | +2.3 ps placed (ideal clocks); -116.2 ps, TNS -2,942 ps after the tree; -249.1 ps on the global routes | place, `deff5ea`; cts_balance, `6dcff0f`; route_full, `2c85b4d` |
+| Setup at SS, `func`, 0.943 ns | 0 at sign-off | +2.3 ps placed, +1.6 ps on the tracked floorplan (ideal clocks); -116.2 ps, TNS -2,942 ps after the tree; -249.1 ps on the global routes | place, `deff5ea`; place_tracks, `485b087`; cts_balance, `6dcff0f`; route_full, `2c85b4d` |
 | Hold at SS and FF | 0 | +10.8 ps at SS, +5.8 ps at FF after the tree; -87.4 ps at FF on the global routes | cts_balance, `6dcff0f`; route_full, `2c85b4d` |
 | Setup and hold in `shift` | 0 | not run (no routed database) | |
 | Hold buffers after the tree | no buffer on each macro input | 7,848 delay cells; 503 macro inputs still needed one | cts_balance, `6dcff0f` |
@@ -64,6 +65,7 @@ macros have only typical views, so every timing figure is an estimate.
 | Cells after placement, tree and tie split | | 64,646 placed; 75,437 after the tree; 76,581 with the tie cells | place, `deff5ea`; `6dcff0f`; `2c85b4d` |
 | Cells after routing | | not routed yet | |
 | SRAM macros | 22 | 22 | every run |
+| Macro pins on the M4 tracks | all | all 22 macros (9 were off before) | place_tracks, `485b087` |
 | Starting utilization on the L | 50% | 51.5% | place, `deff5ea` |
 | Outline at 50% | | 345.81 x 304.70 um, L of 90,615 um2 | runs/outline.rst, `deff5ea` |
 | SLVT share of cells | at most 28% | 1.4% | place, `deff5ea` |
