@@ -1213,6 +1213,14 @@ are empty in the GDS and are black boxes to the decks.
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
        ``reports/finish_summary.txt``
 
+``flow/eco.tcl`` (``make eco``, outside the default chain) is the timing ECO
+on the routed layout. It extracts the wires with the platform's rules,
+reads the SPEF into each corner on its own, removes the fill, locks every
+cell, repairs hold with the delay cells and then setup, legalizes only the
+new and resized cells, unroutes every net whose pins changed, routes again
+and fills, and reports slack on freshly extracted wires. It has not been
+run yet.
+
 The rules are in ``flow/backend.mk``. They read ``place.odb`` from the same
 build folder as the stages before them and take the FF Liberty files from the
 platform, unzipped into ``lib/`` like the SS ones.
