@@ -185,7 +185,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set arrival [output_arrival $inst fast]
-    if {$arrival ne "" && $arrival <= $macro_target && $arrival > $macro_target - 120.0} {
+    if {$arrival ne "" && $arrival <= $macro_target && $arrival > $macro_target - 200.0} {
         lappend sources [list $inst $arrival]
     }
 }
@@ -195,7 +195,13 @@ if {![llength $sources]} {
 }
 
 # Pick the nearest source that brings the macro closest below its target
+# Where no source in the window is early enough, the earliest one serves,
+# and the macro comes late by the difference.
 proc pick_source {sources x y wanted} {
+    set earliest [lindex [lsort -real -index 1 $sources] 0]
+    if {[lindex $earliest 1] > $wanted} {
+        return $earliest
+    }
     set best ""
     set best_cost 0
     foreach candidate $sources {
