@@ -57,5 +57,18 @@ Placement met setup at SS with ideal clocks after two repair rounds:
      - 0
 
 ``make check-floorplan`` passed every rule on the new ``place.def``,
-the new ``macro pin tracks`` rule among them. The clock tree and routing
-of this placement were running when this record was written.
+the new ``macro pin tracks`` rule among them.
+
+The clock tree stage of ``6dcff0f`` then stopped on this placement at the
+macro hookup, after 25 minutes:
+
+::
+
+    CTS u_ingress.g_prefix\[3\].u_low.u_macro on clkbuf_macro_12 from delaybuf_7_clk at 231.5 ps, buffer delay 68.0 ps, 0 delay buffers
+    Error: cts.tcl, 265 Empty command name ""
+
+The buffer of that macro took 68 ps at FF, and no tree net in the window
+below the target arrived early enough for it. From ``fe2232a`` the window
+is 200 ps wide, and where no net in it is early enough, the earliest one
+serves. The tree and routing were started again and had not ended when
+this record was written.
