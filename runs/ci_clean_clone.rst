@@ -57,3 +57,16 @@ The scan shift simulation passed all 17 chains of the placed netlist, and
 the function checks repeated 99.6% of lines, 99.5% of branches and 29 of
 30 mutants (18 of 20 in control). The floorplan fix of ``485b087`` and the
 two floorplan cases came after this run.
+
+Run at 79918b9
+--------------
+
+A fourth clean clone, of commit ``79918b9`` with the tracked floorplan and
+both floorplan cases, passed in 32 minutes beside a clock tree run, with
+``ci: 7 passed, 0 failed``. Its placement repeated the local run of
+``485b087`` exactly (``PLACE WNS func SS (ps): 1.6``), and the floorplan
+check passed the new rule and failed each case on its own rule:
+
+::
+
+    PASS  macro pin tracks       0 macros with pins off the M4 tracks

@@ -73,14 +73,14 @@ macros have only typical views, so every timing figure is an estimate.
 | Global route overflow | 0 | 0 | route_full, `2c85b4d` |
 | Router violations, DRC, LVS, antennas | clean | not run: detailed routing stopped (DRT-0255) | route_full, `2c85b4d` |
 | Static IR drop per rail, power | at most 2% | not run | |
-| Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 pass the shift simulation on the placed netlist | make scan-sim, CI at `8132409` |
-| Control outputs after reset | never unknown | 6 of 6 known on the RTL and the placed netlist | make xsim, CI at `8132409` |
+| Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 pass the shift simulation on the placed netlist | make scan-sim, CI at `79918b9` |
+| Control outputs after reset | never unknown | 6 of 6 known on the RTL and the placed netlist | make xsim, CI at `79918b9` |
 | Search result after acceptance | at most 72 cycles | 70 | test=workload, `9b893dd` |
 | Response flit to host port | at most 8 cycles | 7 | test=workload, `9b893dd` |
 | Ingress flits per 1000 cycles | at least 980 | 999 | test=workload, `9b893dd` |
 | Host lines per 1000 cycles | at least 980 | 991 | test=workload, `9b893dd` |
-| Coverage, lines and branches | at least 90% each | 99.6%, 99.5% | sign-off coverage, CI at `8132409` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, CI at `8132409` |
+| Coverage, lines and branches | at least 90% each | 99.6%, 99.5% | sign-off coverage, CI at `79918b9` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, CI at `79918b9` |
 
 The protocol models (`make model`) pass with all nine seeded faults caught, and
 the long stamp-wrap run passes (`scripts/run_bench.sh --long`).
