@@ -10,7 +10,7 @@ to the host port one 64-byte line a cycle. It is one flat block, `larimar_umh`,
 in ASAP7 at 1.06 GHz with 22 SRAM macros, built so that a metal-only revision B1
 can follow A0.
 
-![Placed layout](runs/place.png)
+![Placed layout of commit 485b087, macros on the M4 tracks](runs/place.png)
 
 The specification is doc/plan.rst (units, pipeline, memories, clocking,
 floorplan, budgets) and doc/interface.rst (ports, registers and every rule
