@@ -70,5 +70,60 @@ macro hookup, after 25 minutes:
 The buffer of that macro took 68 ps at FF, and no tree net in the window
 below the target arrived early enough for it. From ``fe2232a`` the window
 is 200 ps wide, and where no net in it is early enough, the earliest one
-serves. The tree and routing were started again and had not ended when
-this record was written.
+serves.
+
+Clock tree on the tracked floorplan
+-----------------------------------
+
+With ``fe2232a`` the tree stage ran to its end in 37.4 minutes on twelve
+threads:
+
+::
+
+    CTS leaf buffers: target 532.5 ps, 359 of 1668 groups delayed by 359 buffers
+    clk skew at registers fast (ps)          64.6
+    clk at macros mean fast (ps)             309.2
+    macro inputs missing hold before repair  347
+    CTS setup round 2: WNS -62.1 ps, TNS -1051 ps
+    hold buffers                             8632
+
+.. list-table:: After repair
+   :header-rows: 1
+
+   * - Figure
+     - ``6dcff0f`` on ``deff5ea``
+     - ``fe2232a`` on ``485b087``
+   * - ``clk`` skew, SS / FF
+     - 118.8 / 88.0 ps
+     - 91.0 / 64.6 ps
+   * - ``clk`` insertion, SS / FF
+     - 530.9 / 327.3 ps
+     - 542.7 / 333.8 ps
+   * - Macros ahead of the mean register, SS / FF
+     - 25.9 / 10.7 ps
+     - 54.5 / 24.6 ps
+   * - Macro inputs missing hold before repair
+     - 503
+     - 347
+   * - Balance buffers
+     - 418
+     - 508
+   * - Hold cells
+     - 7,848
+     - 8,632
+   * - WNS / TNS setup, SS
+     - -116.2 / -2,942 ps
+     - -61.5 / -6,359 ps
+   * - WNS hold, SS / FF
+     - +10.8 / +5.8 ps
+     - +13.5 / +7.4 ps
+   * - Cells
+     - 75,437
+     - 76,348
+
+The macros now come 24.6 ps ahead of the mean register at FF, as planned,
+but 347 macro inputs still needed hold cells before repair, because the
+registers that drive them spread by 64.6 ps. The worst setup path is
+still the ``host_write_ready`` path of design review row P1, at -61.5 ps.
+Routing of this tree was started and stopped at the end of the session,
+during global routing, so there is still no routed database.
