@@ -38,8 +38,9 @@ clock tree with split gates, balancing and macro clocks planned for hold is in
 place (runs/cts_balance.rst), and global routing has no overflow, but detailed
 routing stopped on the pins of nine macros that lay off the M4 tracks
 (runs/route_full.rst). The floorplan now snaps macros to the tracks and checks
-it (`485b087`), and that floorplan places with every rule passing
-(runs/place_tracks.rst). No routed database, GDS or full sign-off run exists yet, so
+it (`485b087`). That floorplan places with every rule passing, and its tree
+(`fe2232a`) brings the macro clocks 24.6 ps ahead at FF as planned
+(runs/place_tracks.rst). Its routing was not reached in this session. No routed database, GDS or full sign-off run exists yet, so
 signoff/pending lists every layout check as open with the figure that stands
 for it.
 
@@ -48,28 +49,29 @@ for it.
 Figures name the run that made them and its commit. Bench, coverage and
 mutant figures come from sign-off's function checks (`--only
 bench,coverage,mutants`); the bench figures were the same on `9b893dd` and
-`6741ef2`. Placement figures come from commit `deff5ea`, clock tree figures
-from the tree of `6dcff0f` on that placement, and global route figures from
-its third routing attempt (`2c85b4d`). They use estimated wires, and the
+`6741ef2`. Placement and clock tree figures come from the tracked floorplan
+(placement of `485b087`, tree of `fe2232a`) and, where marked, from the
+earlier placement of `deff5ea` with its tree of `6dcff0f`. Global route
+figures come from the third routing attempt on the earlier tree (`2c85b4d`). They use estimated wires, and the
 macros have only typical views, so every timing figure is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, `func`, 0.943 ns | 0 at sign-off | +2.3 ps placed, +1.6 ps on the tracked floorplan (ideal clocks); -116.2 ps, TNS -2,942 ps after the tree; -249.1 ps on the global routes | place, `deff5ea`; place_tracks, `485b087`; cts_balance, `6dcff0f`; route_full, `2c85b4d` |
-| Hold at SS and FF | 0 | +10.8 ps at SS, +5.8 ps at FF after the tree; -87.4 ps at FF on the global routes | cts_balance, `6dcff0f`; route_full, `2c85b4d` |
+| Setup at SS, `func`, 0.943 ns | 0 at sign-off | +1.6 ps placed (ideal clocks); -61.5 ps, TNS -6,359 ps after the tree; on the earlier tree -249.1 ps on the global routes | place_tracks, `485b087`, `fe2232a`; route_full, `2c85b4d` |
+| Hold at SS and FF | 0 | +13.5 ps at SS, +7.4 ps at FF after the tree; on the earlier tree -87.4 ps at FF on the global routes | place_tracks, `fe2232a`; route_full, `2c85b4d` |
 | Setup and hold in `shift` | 0 | not run (no routed database) | |
-| Hold buffers after the tree | no buffer on each macro input | 7,848 delay cells; 503 macro inputs still needed one | cts_balance, `6dcff0f` |
-| Clock skew and insertion, `clk` | | 118.8 / 88.0 ps skew, 530.9 / 327.3 ps insertion at SS / FF | cts_balance, `6dcff0f` |
-| Macro clock ahead of the mean register at FF | 15 to 25 ps | 10.7 ps | cts_balance, `6dcff0f` |
+| Hold cells after the tree | no buffer on each macro input | 8,632 delay cells; 347 macro inputs still needed one | place_tracks, `fe2232a` |
+| Clock skew and insertion, `clk` | | 91.0 / 64.6 ps skew, 542.7 / 333.8 ps insertion at SS / FF | place_tracks, `fe2232a` |
+| Macro clock ahead of the mean register at FF | 15 to 25 ps | 24.6 ps | place_tracks, `fe2232a` |
 | Logic cells at synthesis | about 50,000 | 55,093 at `CONTEXTS` = 6 (+10.2%) | runs/contexts.rst, `11274cf` |
-| Cells after placement, tree and tie split | | 64,646 placed; 75,437 after the tree; 76,581 with the tie cells | place, `deff5ea`; `6dcff0f`; `2c85b4d` |
+| Cells after placement, tree and tie split | | 64,687 placed; 76,348 after the tree; 77,492 with the tie cells | place_tracks, `485b087`, `fe2232a` |
 | Cells after routing | | not routed yet | |
 | SRAM macros | 22 | 22 | every run |
 | Macro pins on the M4 tracks | all | all 22 macros (9 were off before) | place_tracks, `485b087` |
-| Starting utilization on the L | 50% | 51.5% | place, `deff5ea` |
+| Starting utilization on the L | 50% | 51.5% | place_tracks, `485b087` |
 | Outline at 50% | | 345.81 x 304.70 um, L of 90,615 um2 | runs/outline.rst, `deff5ea` |
-| SLVT share of cells | at most 28% | 1.4% | place, `deff5ea` |
-| Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.80%, worst 18.4 um | place, `deff5ea` |
+| SLVT share of cells | at most 28% | 1.6% | place_tracks, `485b087` |
+| Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.90%, worst 18.4 um | place_tracks, `485b087` |
 | Global route overflow | 0 | 0 | route_full, `2c85b4d` |
 | Router violations, DRC, LVS, antennas | clean | not run: detailed routing stopped (DRT-0255) | route_full, `2c85b4d` |
 | Static IR drop per rail, power | at most 2% | not run | |
