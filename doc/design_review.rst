@@ -144,10 +144,11 @@ that needs a later stage of the flow is marked as not run yet.
      - The macros' clock arrival is planned so that their input hold is met
        without a buffer on each pin. ``CONTEXTS`` is set from the synthesized
        logic cell count, and the routed count is reported beside it.
-     - Hold buffer count after the clock tree (``runs/cts_balance.rst``):
-       the macros come 10.7 ps ahead of the mean register at FF, not the
-       planned 25 ps, so 503 macro inputs still needed hold cells, and the
-       tree took 7,848 hold cells in all (commit ``6dcff0f``). Not met.
+     - Hold buffer count after the clock tree (``runs/place_tracks.rst``):
+       the macros come 24.6 ps ahead of the mean register at FF, as
+       planned, but the registers that drive them spread by 64.6 ps, so 347
+       macro inputs still needed hold cells, and the tree took 8,632 hold
+       cells in all (commit ``fe2232a``). Not met.
        ``CONTEXTS`` is 6, set from synthesis at each legal value (commit
        ``9b893dd``).
    * - R1
@@ -241,17 +242,18 @@ that needs a later stage of the flow is marked as not run yet.
    * - P1
      - ``host_write_ready`` arrives 515 ps into the 943 ps cycle and enables
        the clock gates of the 630 host output registers through a NOR, an
-       inverter and a buffer tree. The tree clocks those gates about 160 ps
-       before the mean register, so the path misses its setup by 116 ps at
-       SS after the tree, and repair cannot recover it.
+       inverter and a buffer tree. The tree clocks those gates well before
+       the mean register, so the path misses its setup by 116 ps at SS
+       after the first trees and by 61.5 ps after the tree on the tracked
+       floorplan, and repair cannot recover it.
      - High
      - Not fixed yet. The port's ready should reach only a few registers: a
        two-line output queue whose read pointer alone is enabled by ready,
        with the data driven from the queue. Clocking the output gates 100 ps
        late was tried and dropped, because the hold cells that it called for
        cost the output registers' own inputs 209 ps of setup.
-     - Setup at SS in ``func`` from the first full pass
-       (``runs/cts_balance.rst``), still failing
+     - Setup at SS in ``func`` after the tree (``runs/cts_balance.rst``,
+       ``runs/place_tracks.rst``), still failing
    * - P2
      - The scan chains are stitched by location before the clock tree, so
        neighbouring flops of a chain sit under different leaf buffers. At FF
