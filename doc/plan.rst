@@ -1111,26 +1111,23 @@ the tree, every clock gate whose registers are early at SS gets ``BUFx12``
 delay buffers at its clock pin, and then every leaf buffer whose registers
 are still early gets them at its input, one buffer for each 27 ps below the
 80th percentile of the register latencies. This took the register skew from
-202 ps to 119 ps at SS and from 151 ps to 88 ps at FF, for 418 buffers.
-
-The four gates of the host output register (``u_merge.u_output_gate``) get
-four more delay buffers, about 100 ps. ``host_write_ready`` arrives 515 ps
-into the cycle and reaches their enables through two gates and a buffer
-tree, while the registers behind them keep about 670 ps of setup slack on
-their inputs and drive their ports with some 300 ps to spare.
+202 ps to 119 ps at SS and from 151 ps to 88 ps at FF, for 418 buffers, and
+to 91 ps and 65 ps on the tracked floorplan, for 508.
 
 The 30 macro clock pins are taken off ``clk`` before the tree is built and
 are given their own drivers afterwards. A macro clock pin loads 25 fF, as
 much as 50 flops, so the macros cannot share a leaf net without slowing it.
 Each macro gets one ``BUFx12`` beside its pin edge (the regfiles drive
 ``rclk`` and ``wclk`` from the same buffer), fed from an ungated tree net so
-that the macro sees the clock 40 ps before the mean register at SS. The
-buffer and its load take 50 ps to 85 ps at SS, so the stage hangs each
-buffer once, measures that delay, and then picks the nearest tree net whose
-arrival plus the measured delay lands closest below the target, with delay
-buffers for any whole step left over. The first tree fed every macro three
-buffers above its nearest leaf and gave only 4 ps against the mean register
-at FF (``runs/cts_first.rst``).
+that the macro sees the clock 25 ps before the mean register at FF, where
+its hold binds. The buffer and its load take 23 ps to 126 ps at FF, so the
+stage hangs each buffer once, measures that delay, and then picks the
+nearest tree net whose arrival plus the measured delay lands closest below
+the target, with delay buffers of 17 ps for any whole step left over. Where
+no net within 200 ps of the target is early enough, the earliest serves.
+On the tracked floorplan the macros came 24.6 ps ahead at FF
+(``runs/place_tracks.rst``). The first tree fed every macro three buffers
+above its nearest leaf and gave only 4 ps (``runs/cts_first.rst``).
 
 Once the tree is built the session sets ``clock_tree_built`` and reads the
 functional SDC again, so that the port budgets count from the mean clock
