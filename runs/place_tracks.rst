@@ -125,5 +125,10 @@ The macros now come 24.6 ps ahead of the mean register at FF, as planned,
 but 347 macro inputs still needed hold cells before repair, because the
 registers that drive them spread by 64.6 ps. The worst setup path is
 still the ``host_write_ready`` path of design review row P1, at -61.5 ps.
-Routing of this tree was started and stopped at the end of the session,
-during global routing, so there is still no routed database.
+Routing of this tree split the tie nets (77,492 cells) and routed
+globally in 6.6 minutes with no overflow. On the global routes setup was
+-277.3 ps (TNS -54,297 ps) and hold at FF -30.3 ps (TNS -572 ps). The
+detailed router then read the layout without a single DRT-0418 warning,
+where both earlier attempts had hit the message limit of 1,000, and began
+its pin access. The session ended there, so there is still no routed
+database.

@@ -40,7 +40,9 @@ routing stopped on the pins of nine macros that lay off the M4 tracks
 (runs/route_full.rst). The floorplan now snaps macros to the tracks and checks
 it (`485b087`). That floorplan places with every rule passing, and its tree
 (`fe2232a`) brings the macro clocks 24.6 ps ahead at FF as planned
-(runs/place_tracks.rst). Its routing was not reached in this session. No routed database, GDS or full sign-off run exists yet, so
+(runs/place_tracks.rst). It routes globally without overflow, and the
+detailed router reads it without a pin off the track grid, but detailed
+routing was not run to its end in this session. No routed database, GDS or full sign-off run exists yet, so
 signoff/pending lists every layout check as open with the figure that stands
 for it.
 
@@ -72,7 +74,7 @@ macros have only typical views, so every timing figure is an estimate.
 | Outline at 50% | | 345.81 x 304.70 um, L of 90,615 um2 | runs/outline.rst, `deff5ea` |
 | SLVT share of cells | at most 28% | 1.6% | place_tracks, `485b087` |
 | Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.90%, worst 18.4 um | place_tracks, `485b087` |
-| Global route overflow | 0 | 0 | route_full, `2c85b4d` |
+| Global route overflow | 0 | 0 (setup -277.3 ps, hold -30.3 ps at FF on the global routes) | place_tracks, `fe2232a` |
 | Router violations, DRC, LVS, antennas | clean | not run: detailed routing stopped (DRT-0255) | route_full, `2c85b4d` |
 | Static IR drop per rail, power | at most 2% | not run | |
 | Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 pass the shift simulation on the placed netlist | make scan-sim, CI at `79918b9` |
