@@ -45,10 +45,6 @@ def main():
         print("DRAW FAIL no top cell", flush=True)
         return 1
 
-    # Draw the signal metals over the cell outlines
-    styles = [(layer, colour, 1) for _, layer, colour in METALS]
-    save(layout, styles, arguments.layout, 1000, 880)
-
     # Measure the metal area of M2 to M7 in each tile
     box = top.dbbox()
     columns = int(box.width() / TILE) + 1
@@ -91,6 +87,11 @@ def main():
         print("  %2d%% to %s: %d tiles" % (10 * step, "%d%%" % (10 * step + 10) if step < 4 else "100%", count), flush=True)
     colours = (0xe8f0ff, 0xa8c8f0, 0x60a060, 0xe0a030, 0xd03020)
     save(density, [(100 + step, colours[step], 0) for step in range(5)], arguments.density, 800, 700)
+
+    # Draw the signal metals over the cell outlines last
+    # The view takes the layout over and frees it when it closes.
+    styles = [(layer, colour, 1) for _, layer, colour in METALS]
+    save(layout, styles, arguments.layout, 1000, 880)
     return 0
 
 
