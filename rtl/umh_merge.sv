@@ -289,16 +289,11 @@ module umh_merge #(
   assign drain_enable = context_active & context_prefix_done;
 
   // Move the line pipeline on a registered ready
-  // host_write_ready reaches only the output register and the skid register.
-  // The line pipeline moves while the skid is empty, and the skid takes the
-  // line that leaves the rotator in a cycle when the port holds the output.
+  // The line pipeline moves while the output queue has room for one more
+  // line, whatever the port does in that cycle.
   logic advance;
   logic pipe_clock;
-  logic skid_valid;
-  logic skid_valid_next;
-  logic output_load;
 
-  assign output_load = ~host_write_valid | host_write_ready;
   assign line_advance = advance;
 
   umh_clock_gate u_pipe_gate (
@@ -571,79 +566,95 @@ module umh_merge #(
     bytes_out = 7'(stage2_high) - 7'(stage2_low) + 7'd1;
   end
 
-  // Skid register
-  logic [511:0]  skid_data;
-  logic [63:0]   skid_enable;
-  logic [41:0]   skid_address;
-  logic [CW-1:0] skid_context;
-  logic          skid_counted;
-  logic          skid_eager_last;
-  logic [6:0]    skid_bytes;
+  // Output queue of two lines
+  // host_write_ready moves only the read pointer copies, host_write_valid,
+  // advance and accepted_valid. The lines are written from registered state
+  // and the port is driven from the line at the read pointer, so the port's
+  // late ready reaches no clock gate and no data register.
+  logic          host_accept;
+  logic          queue_write;
+  logic [1:0]    queue_count;
+  logic [1:0]    queue_count_next;
+  logic          write_pointer;
+  logic [4:0]    read_pointer;
 
-  assign skid_valid_next = skid_valid ? host_write_valid & ~host_write_ready
-                                      : stage2_valid & host_write_valid & ~host_write_ready;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      skid_valid <= 1'b0;
-      advance <= 1'b1;
-    end else begin
-      skid_valid <= skid_valid_next;
-      advance <= ~skid_valid_next;
-    end
-  end
-
-  always_ff @(posedge pipe_clock) begin
-    skid_data <= line_out;
-    skid_enable <= enable_out;
-    skid_address <= stage2_address;
-    skid_context <= stage2_context;
-    skid_counted <= stage2_counted;
-    skid_eager_last <= stage2_eager_last;
-    skid_bytes <= bytes_out;
-  end
-
-  // Output register
-  logic [CW-1:0] output_context;
-  logic          output_counted;
-  logic          output_eager_last;
-  logic [6:0]    output_bytes;
-  logic          output_clock;
-
-  umh_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load),
-    .scan_enable (scan_enable),
-    .gated_clk   (output_clock)
-  );
+  assign host_accept = host_write_valid & host_write_ready;
+  assign queue_write = advance & stage2_valid;
+  assign queue_count = {1'b0, host_write_valid} + {1'b0, ~advance};
+  assign queue_count_next = queue_count + 2'(queue_write) - 2'(host_accept);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       host_write_valid <= 1'b0;
-    end else if (output_load) begin
-      host_write_valid <= skid_valid | stage2_valid;
+      advance <= 1'b1;
+      write_pointer <= 1'b0;
+    end else begin
+      host_write_valid <= queue_count_next != 2'd0;
+      advance <= queue_count_next != 2'd2;
+      write_pointer <= write_pointer ^ queue_write;
     end
   end
 
-  always_ff @(posedge output_clock) begin
-    host_write_data <= skid_valid ? skid_data : line_out;
-    host_write_byte_enable <= skid_valid ? skid_enable : enable_out;
-    host_write_address <= {16'd0, skid_valid ? skid_address : stage2_address};
-    output_context <= skid_valid ? skid_context : stage2_context;
-    output_counted <= skid_valid ? skid_counted : stage2_counted;
-    output_eager_last <= skid_valid ? skid_eager_last : stage2_eager_last;
-    output_bytes <= skid_valid ? skid_bytes : bytes_out;
+  // Keep one read pointer for each group of port bits
+  // The copies are equal, and keep stops synthesis from merging them. Each
+  // drives at most 128 multiplexer selects, so the select reaches the port
+  // within the host output budget.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer ^ {5{host_accept}};
+    end
   end
 
+  // Write the queue lines
+  logic [1:0][511:0]  entry_data;
+  logic [1:0][63:0]   entry_enable;
+  logic [1:0][41:0]   entry_address;
+  logic [1:0][CW-1:0] entry_context;
+  logic [1:0]         entry_counted;
+  logic [1:0]         entry_eager_last;
+  logic [1:0][6:0]    entry_bytes;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (queue_write && write_pointer == 1'(entry)) begin
+        entry_data[entry] <= line_out;
+        entry_enable[entry] <= enable_out;
+        entry_address[entry] <= stage2_address;
+        entry_context[entry] <= stage2_context;
+        entry_counted[entry] <= stage2_counted;
+        entry_eager_last[entry] <= stage2_eager_last;
+        entry_bytes[entry] <= bytes_out;
+      end
+    end
+  end
+
+  // Drive the port from the line at the read pointer
+  logic [CW-1:0] output_context;
+  logic          output_counted;
+  logic          output_eager_last;
+  logic [6:0]    output_bytes;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_port_data
+    assign host_write_data[128*quarter +: 128] = read_pointer[quarter] ? entry_data[1][128*quarter +: 128]
+                                                                       : entry_data[0][128*quarter +: 128];
+  end
+
+  assign host_write_byte_enable = read_pointer[4] ? entry_enable[1] : entry_enable[0];
+  assign host_write_address = {16'd0, read_pointer[4] ? entry_address[1] : entry_address[0]};
+  assign output_context = read_pointer[4] ? entry_context[1] : entry_context[0];
+  assign output_counted = read_pointer[4] ? entry_counted[1] : entry_counted[0];
+  assign output_eager_last = read_pointer[4] ? entry_eager_last[1] : entry_eager_last[0];
+  assign output_bytes = read_pointer[4] ? entry_bytes[1] : entry_bytes[0];
+
   // Count accepted lines a cycle after the port takes them
-  logic          host_accept;
   logic          accepted_valid;
   logic [CW-1:0] accepted_context;
   logic          accepted_counted;
   logic          accepted_eager_last;
   logic [6:0]    accepted_line_bytes;
-
-  assign host_accept = host_write_valid & host_write_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
