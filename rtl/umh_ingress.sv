@@ -510,40 +510,57 @@ module umh_ingress (
   end
 
   // Register the read data
-  logic [3:0] read_select;
-  logic [3:0] read_bank;
-  logic       context_reading;
-  logic       context_read_done;
-  logic       context_result_clock;
-  logic [511:0] bank_selected;
+  localparam int SLICES = 16;
+  localparam int SLICE_BITS = 512 / SLICES;
+
+  logic [3:0]             read_select;
+  logic [SLICES-1:0][3:0] read_bank;
+  logic                   context_reading;
+  logic                   context_read_done;
+  logic                   context_result_clock;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_select <= '0;
-      read_bank <= '0;
       prefix_data_valid <= 1'b0;
       context_reading <= 1'b0;
       context_read_done <= 1'b0;
     end else begin
       read_select <= read_grant;
-      read_bank <= read_select;
-      prefix_data_valid <= |read_bank;
+      prefix_data_valid <= |read_bank[0];
       context_reading <= context_grant;
       context_read_done <= context_reading;
     end
   end
 
-  // Select the bank that was read, the others hold their last word
-  always_comb begin
-    bank_selected = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_selected = bank_selected | (bank_data[bank] & {512{read_bank[bank]}});
+  // Copy the bank select for every slice of the read data
+  // A single select would fan out to 2,048 gates across the prefix array.
+  // Each copy drives 32 bits of every bank and the enable of its slice, and
+  // keep stops synthesis from merging the equal copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_bank <= '0;
+    end else begin
+      read_bank <= {SLICES{read_select}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|read_bank) begin
-      prefix_data <= bank_selected;
+  // Select the bank that was read, the others hold their last word
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_read_slice
+    logic [SLICE_BITS-1:0] slice_selected;
+
+    always_comb begin
+      slice_selected = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        slice_selected = slice_selected | (bank_data[bank][SLICE_BITS*slice +: SLICE_BITS] & {SLICE_BITS{read_bank[slice][bank]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|read_bank[slice]) begin
+        prefix_data[SLICE_BITS*slice +: SLICE_BITS] <= slice_selected;
+      end
     end
   end
 
