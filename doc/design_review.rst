@@ -9,16 +9,18 @@ case. Every finding of the review led to a change in the plan and the
 specification. Later changes to the architecture were reviewed in the same
 way (R1 and R2).
 
-Rows M1 to M4, T1 to T3 and P1 to P2 are faults that later work found in the
+Rows M1 to M4, T1 to T3 and P1 to P3 are faults that later work found in the
 design itself. The M rows came from the protocol models and the testbench,
 the T rows from the response path's latency and rate figures, and the P rows
 from the clock tree and routing runs. Each was fixed, or accepted and
-specified, as its row says, except P1 and P2, which are open.
+specified, as its row says, except P2, which is open. P1 and P3 are fixed in
+the RTL, and their effect on the layout has not been measured yet.
 
 The last column names the testbench run (``test=NAME`` of
 ``scripts/run_bench.sh``), the Murphi models (``make model``) or the flow run
-that covers the case, and its result on the RTL of commit ``9b893dd``. A check
-that needs a later stage of the flow is marked as not run yet.
+that covers the case, and its result on the RTL of commit ``9b893dd``, or of
+the commit that the row names. A check that needs a later stage of the flow
+is marked as not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -247,13 +249,20 @@ that needs a later stage of the flow is marked as not run yet.
        after the first trees and by 61.5 ps after the tree on the tracked
        floorplan, and repair cannot recover it.
      - High
-     - Not fixed yet. The port's ready should reach only a few registers: a
-       two-line output queue whose read pointer alone is enabled by ready,
-       with the data driven from the queue. Clocking the output gates 100 ps
-       late was tried and dropped, because the hold cells that it called for
-       cost the output registers' own inputs 209 ps of setup.
-     - Setup at SS in ``func`` after the tree (``runs/cts_balance.rst``,
-       ``runs/place_tracks.rst``), still failing
+     - The output register and its skid register are replaced by an output
+       queue of two lines (commit ``000ca77``). Lines are written into the
+       queue, and its clock gates are enabled, from registered state alone.
+       ``host_write_ready`` moves only five equal read pointer copies,
+       ``host_write_valid``, ``line_advance`` and the accepted-line
+       register. The port's data, byte enables and address leave a 2:1
+       multiplexer whose select is a read pointer copy. Clocking the output
+       gates 100 ps late was tried before and dropped, because the hold
+       cells that it called for cost the output registers' own inputs 209 ps
+       of setup.
+     - Every run of ``scripts/run_bench.sh`` passes with the figures
+       unchanged (991 host lines per 1,000 cycles, longest response latency
+       7 cycles), ``test=backpressure`` included. Not measured on a layout
+       yet.
    * - P2
      - The scan chains are stitched by location before the clock tree, so
        neighbouring flops of a chain sit under different leaf buffers. At FF
@@ -264,3 +273,20 @@ that needs a later stage of the flow is marked as not run yet.
        leaf buffer within each wedge, so that each scan path stays under one
        leaf where it can.
      - Hold buffer count after the tree (``runs/cts_balance.rst``)
+   * - P3
+     - Each bit of the one-hot prefix bank select ``read_bank`` in
+       ``umh_ingress`` picks one of four 512-bit bank outputs into the prefix
+       read data register, and their OR enables that register. On the global
+       routes of the tree on the tracked floorplan each bit drove about 300
+       loads through a buffer tree of long wires, 528 ps from the flop to the
+       multiplexer, and the path missed setup by 277.3 ps at SS.
+     - High
+     - The select is kept in 16 equal copies, one for each 32-bit slice of
+       the read data, each loaded from ``read_select`` like the original
+       (commit ``6ad8e4b``). A copy drives the selects of its slice in all
+       four banks and the clock gate enable of that slice. A keep attribute
+       on the copies stops synthesis from merging them, and all 64 flops
+       are in the synthesized netlist, each with 33 loads.
+     - Every run of ``scripts/run_bench.sh`` that reads prefixes passes
+       (``test=workload``, ``test=align``, ``test=arrival`` and the rest).
+       Not measured on a layout yet.
