@@ -12,7 +12,9 @@ Ports
 -----
 
 Every ready output comes straight from a register. Every valid and data output
-leaves a register with at most a buffer after it.
+leaves a register with at most a buffer after it, except ``host_write_data``,
+``host_write_byte_enable`` and ``host_write_address``. These leave a 2:1
+multiplexer of two registers, and its select is a register.
 
 .. list-table:: Clocks, resets and test
    :header-rows: 1

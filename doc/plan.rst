@@ -311,7 +311,7 @@ Response path
 
 A response flit passes the input register, the staging write, the staging read,
 a transport register half way to the southwest corner, two rotator stages and
-the host output register. That is seven edges, so a flit reaches the host port
+the host output queue. That is seven edges, so a flit reaches the host port
 within 8 cycles when the port is ready and nothing else holds the flit back.
 
 Nothing else does hold it back. A staged line takes the rotator ahead of every
@@ -341,18 +341,22 @@ the first rotator stage is registered a cycle ahead from the next transport
 and job state, and the second stage takes its byte rotation from a one-hot
 select registered with the first.
 
-The host port's ready reaches only the output register and a one-line skid
-register behind it. The output register loads through its own clock gate
-whenever it is empty or the port takes its line, from the skid register when
-that holds a line and otherwise from the second rotator stage. The skid
-register takes the line that leaves the second stage in a cycle in which the
-port holds the output register. The rest of the line pipeline moves on a
-registered ready (``line_advance``), which is high while the skid register is
-empty. The skid register adds no cycle while the port is ready, so the path
-stays at seven edges, and it leaves no bubble on the port after a stall. Lines
-taken by the port are counted into each context's bytes and lines in flight a
-cycle later, from a register, so a completion can be posted one cycle later
-than the acceptance allows.
+Lines leave the second rotator stage into an output queue of two lines. A
+line is written at the write pointer whenever the pipeline moves a valid
+line, so the queue's writes and clock gates depend on registered state
+alone. The port is driven through a 2:1 multiplexer from the line at the read
+pointer, and the host port's ready only moves that pointer and loads
+``host_write_valid``, ``line_advance`` and the accepted-line register. The
+read pointer is kept in five equal copies, one for each quarter of the data
+and one for the byte enables, the address and the line's own fields, so no
+select drives more than 128 multiplexers. The rest of the line pipeline moves
+on the registered ``line_advance``, which is high while the queue holds at
+most one line. The queue adds no cycle while the port is ready, so the path
+stays at seven edges, and it takes a line in every cycle while
+``host_write_ready`` stays high and leaves no bubble on the port after a
+stall. Lines taken by the port are counted into each context's bytes and
+lines in flight a cycle later, from a register, so a completion can be posted
+one cycle later than the acceptance allows.
 
 Read engine
 ~~~~~~~~~~~
@@ -418,7 +422,7 @@ above the last drained context, kept as a registered mask.
 
 Drained lines wait for the staging read in a three-entry queue, and a line
 stays reserved until it leaves the queue. The merge stalls the transport
-register and both rotator stages together while its skid register holds a line
+register and both rotator stages together while its output queue is full
 (``line_advance`` low, a register output), through one clock gate on the data
 registers. The macro output cannot hold a line, so the head of the queue is
 read again in every stalled cycle. The queue asks for a new line only while it
@@ -428,7 +432,9 @@ line and a ready port takes a line every cycle.
 Prefix banks are read one at a time. The ingress read data register keeps a
 bank until the next read, so the bank waits there until the transport register
 is empty and then enters the rotator. The next bank is requested in the cycle it
-enters. A timed-out context completes only once the read queue and the
+enters. The one-hot bank select that loads the read data register is kept in
+16 equal copies, one for each 32-bit slice, so each copy drives the selects of
+32 bits in the four banks and the clock gate of its own slice. A timed-out context completes only once the read queue and the
 transport register are empty, so no line read before the timeout is lost.
 
 A read that returns an error flit marks its context. Every later staged line of
@@ -459,7 +465,7 @@ error, and an error over truncation, in the completion status.
      - A flit was written. Restarts the context's timeout and closes its read
    * - ``line_advance``, ``drain_enable``, ``read_queue_busy``
      - merge, staging and read engine
-     - The line pipeline moves (registered, high while the merge's skid register is empty), contexts whose prefix lines are written (``prefix_written`` at the read engine), and a line waits for the staging read
+     - The line pipeline moves (registered, high while the merge's output queue has room), contexts whose prefix lines are written (``prefix_written`` at the read engine), and a line waits for the staging read
    * - ``prefix_waiting``, ``prefix_paid``
      - merge, read engine
      - A prefix line is held off by a staged line and has no paid cycle yet, and a committed read has paid one
@@ -698,7 +704,7 @@ empty queue, and one search every 95 cycles with eight keys queued.
    * - 5
      - Rotator, second stage
    * - 6
-     - Host output register, ``host_write_valid`` high
+     - Host output queue, ``host_write_valid`` high
 
 The flit reaches the host port 6 cycles after it is taken, two cycles inside
 the bound of 8.
@@ -821,8 +827,17 @@ output register, both rotator stages and the transport register (about 2,100
 flops) directly, the path would need four buffer levels (224 ps), the enable
 mux (53 ps), wire and setup, about 355 ps against 398 ps. Register each ready
 input first, or keep its fanout to a few dozen loads. ``host_write_ready``
-therefore drives only the clock gate of the host output register, its valid
-flop, the skid control and the accepted-line register.
+therefore loads only the five read pointer copies of the host output queue,
+``host_write_valid``, ``line_advance`` and the accepted-line register, and
+reaches no clock gate.
+
+The host write data, byte enables and address leave a 2:1 multiplexer of the
+two queue lines rather than a register, and ``host_write_valid`` leaves its
+own register. Synthesis maps each multiplexer to a NOR2 and an AO21, so a
+read pointer copy drives 256 inputs. Through a BUFx12f and 16 BUFx4f to those
+inputs, the path from the copy's clock edge through the multiplexer and a
+BUFx2 to the pin takes 206 ps at SS with LVT cells and no wire, which leaves
+192 ps of the 398 ps budget for wire.
 
 IR drop
 ~~~~~~~
