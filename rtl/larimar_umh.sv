@@ -56,11 +56,13 @@ module larimar_umh #(
   assign scan_out = '0;
 
   // Synchronize the resets
-  logic ready_reset;
-  logic reset;
-  logic ref_reset;
+  localparam int RESET_UNITS = 8;
 
-  umh_reset_sync u_reset_sync (
+  logic                   ready_reset;
+  logic [RESET_UNITS-1:0] reset;
+  logic                   ref_reset;
+
+  umh_reset_sync #(.COPIES(RESET_UNITS)) u_reset_sync (
     .clk         (clk),
     .reset_n     (rst_n),
     .test_mode   (test_mode),
@@ -83,7 +85,7 @@ module larimar_umh #(
     .ref_clk   (ref_clk),
     .ref_reset (ref_reset),
     .clk       (clk),
-    .reset     (reset),
+    .reset     (reset[0]),
     .tick      (tick)
   );
 
@@ -129,7 +131,7 @@ module larimar_umh #(
 
   umh_ingress u_ingress (
     .clk                   (clk),
-    .reset                 (reset),
+    .reset                 (reset[1]),
     .ready_reset           (ready_reset),
     .scan_enable           (scan_enable),
     .match_message_valid   (match_message_valid),
@@ -190,7 +192,7 @@ module larimar_umh #(
 
   umh_search u_search (
     .clk                   (clk),
-    .reset                 (reset),
+    .reset                 (reset[2]),
     .ready_reset           (ready_reset),
     .scan_enable           (scan_enable),
     .match_receive_valid   (match_receive_valid),
@@ -246,7 +248,7 @@ module larimar_umh #(
 
   umh_config u_config (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (reset[3]),
     .config_valid      (config_valid),
     .config_ready      (config_ready),
     .config_header     (config_header),
@@ -303,7 +305,7 @@ module larimar_umh #(
 
   umh_read_engine #(.CONTEXTS(CONTEXTS)) u_read_engine (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (reset[4]),
     .scan_enable        (scan_enable),
     .burst_lines        (burst_lines),
     .burst_write        (burst_write),
@@ -357,7 +359,7 @@ module larimar_umh #(
 
   umh_staging #(.CONTEXTS(CONTEXTS)) u_staging (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (reset[5]),
     .net_response_valid (net_response_valid),
     .net_response_data  (net_response_data),
     .net_response_tag   (net_response_tag),
@@ -394,7 +396,7 @@ module larimar_umh #(
 
   umh_merge #(.CONTEXTS(CONTEXTS)) u_merge (
     .clk                    (clk),
-    .reset                  (reset),
+    .reset                  (reset[6]),
     .scan_enable            (scan_enable),
     .match_valid            (match_valid),
     .match_ready            (match_ready),
@@ -450,7 +452,7 @@ module larimar_umh #(
   // Event queue
   umh_event u_event (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (reset[7]),
     .completion_valid (completion_valid),
     .completion_ready (completion_ready),
     .completion_data  (completion_data),

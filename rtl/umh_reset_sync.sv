@@ -1,31 +1,40 @@
 // Reset synchronizer
 
-module umh_reset_sync (
-  input  logic clk,
-  input  logic reset_n,
-  input  logic test_mode,
-  output logic ready_reset,
-  output logic logic_reset
+module umh_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              test_mode,
+  output logic              ready_reset,
+  output logic [COPIES-1:0] logic_reset
 );
 
-  logic stage1;
-  logic stage2;
-  logic stage3;
+  logic              stage1;
+  logic              stage2;
+  logic [COPIES-1:0] stage3;
 
-  // Sample the raw reset on both edges
+  // Sample the raw reset
   always_ff @(posedge clk) begin
     stage1 <= reset_n;
     stage2 <= stage1;
-    stage3 <= stage2;
+  end
+
+  // Keep one last stage for each unit
+  // A single last stage fanned out to every unit through a long chain of
+  // buffers. The copies are equal, and keep stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage3 <= {COPIES{stage2}};
   end
 
   // Hold ready registers in reset until the logic has left it
   always_comb begin
     if (test_mode) begin
       ready_reset = ~reset_n;
-      logic_reset = ~reset_n;
+      logic_reset = {COPIES{~reset_n}};
     end else begin
-      ready_reset = ~(stage2 & stage3);
+      ready_reset = ~(stage2 & stage3[0]);
       logic_reset = ~stage3;
     end
   end
