@@ -9,11 +9,11 @@ case. Every finding of the review led to a change in the plan and the
 specification. Later changes to the architecture were reviewed in the same
 way (R1 and R2).
 
-Rows M1 to M4, T1 to T3 and P1 to P3 are faults that later work found in the
+Rows M1 to M4, T1 to T3 and P1 to P4 are faults that later work found in the
 design itself. The M rows came from the protocol models and the testbench,
 the T rows from the response path's latency and rate figures, and the P rows
 from the clock tree and routing runs. Each was fixed, or accepted and
-specified, as its row says, except P2, which is open. P1 and P3 are fixed in
+specified, as its row says, except P2, which is open. P1, P3 and P4 are fixed in
 the RTL, and their effect on the layout has not been measured yet.
 
 The last column names the testbench run (``test=NAME`` of
@@ -250,7 +250,7 @@ is marked as not run yet.
        floorplan, and repair cannot recover it.
      - High
      - The output register and its skid register are replaced by an output
-       queue of two lines (commit ``000ca77``). Lines are written into the
+       queue of two lines (commit ``41a4b69``). Lines are written into the
        queue, and its clock gates are enabled, from registered state alone.
        ``host_write_ready`` moves only five equal read pointer copies,
        ``host_write_valid``, ``line_advance`` and the accepted-line
@@ -283,10 +283,23 @@ is marked as not run yet.
      - High
      - The select is kept in 16 equal copies, one for each 32-bit slice of
        the read data, each loaded from ``read_select`` like the original
-       (commit ``6ad8e4b``). A copy drives the selects of its slice in all
+       (commit ``0ba0bab``). A copy drives the selects of its slice in all
        four banks and the clock gate enable of that slice. A keep attribute
        on the copies stops synthesis from merging them, and all 64 flops
        are in the synthesized netlist, each with 33 loads.
      - Every run of ``scripts/run_bench.sh`` that reads prefixes passes
        (``test=workload``, ``test=align``, ``test=arrival`` and the rest).
        Not measured on a layout yet.
+   * - P4
+     - The last stage of the ``clk`` reset synchronizer drove the synchronous
+       reset of every unit through one net. Placement repair built a chain of
+       fifteen buffers across the die, and on the global routes of the tree
+       on the tracked floorplan the reset reached ``u_search.entry_valid``
+       130.7 ps late at SS.
+     - High
+     - The last stage is kept in eight equal copies, one for each unit, each
+       loaded from the second stage (commit ``4a7197e``). The first stage
+       still feeds only the second, and the ready registers still take
+       their reset from the second stage and copy 0 of the third.
+     - Every run of ``scripts/run_bench.sh`` passes, ``test=reset_clk``
+       included. Not measured on a layout yet.

@@ -504,7 +504,9 @@ two-flop synchronizer and detects its rising edge with a history flop that
 resets to 1.
 
 Each reset is synchronized by three flops (``umh_reset_sync``). Ready registers
-reset from the second stage and the logic from the third. In ``test_mode`` the
+reset from the second stage and the logic from the third. The third stage of
+the ``clk`` reset is kept in one copy for each unit, so that no single net
+carries the reset across the die. In ``test_mode`` the
 logic reset follows ``rst_n`` directly, so the tester controls it during
 capture.
 
