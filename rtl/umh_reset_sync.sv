@@ -22,10 +22,13 @@ module umh_reset_sync #(
 
   // Keep one last stage for each unit
   // A single last stage fanned out to every unit through a long chain of
-  // buffers. The copies are equal, and keep stops synthesis from merging them.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    stage3 <= {COPIES{stage2}};
+  // buffers. Each copy has a block of its own, because synthesis merges the
+  // bits of one register even when the block is kept.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_stage3
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage3[copy] <= stage2;
+    end
   end
 
   // Hold ready registers in reset until the logic has left it
