@@ -298,7 +298,7 @@ is marked as not run yet.
        130.7 ps late at SS.
      - High
      - The last stage is kept in eight equal copies, one for each unit, each
-       loaded from the second stage (commit ``4a7197e``). The first stage
+       loaded from the second stage (commits ``4a7197e`` and ``4fe3f5e``). The first stage
        still feeds only the second, and the ready registers still take
        their reset from the second stage and copy 0 of the third.
      - Every run of ``scripts/run_bench.sh`` passes, ``test=reset_clk``
