@@ -14,7 +14,7 @@ export GDS_FILES KLAYOUT_TECH
 .PHONY: cts route finish
 
 cts: $(BUILD_DIR)/6_cts.odb
-$(BUILD_DIR)/6_cts.inputs: flow/cts.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
+$(BUILD_DIR)/6_cts.inputs: flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
 	$(record_inputs)
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.inputs $(BUILD_DIR)/place.odb | $(SS_LIBS) $(FF_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_cts.log flow/cts.tcl

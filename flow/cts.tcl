@@ -272,6 +272,24 @@ dict for {inst entry} $macro_buffer {
 detailed_placement
 estimate_parasitics -placement
 
+# Count the scan inputs that miss hold at FF
+proc scan_hold_misses {} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+    sta::redirect_string_begin
+    report_checks -path_delay min -scenes fast -to $pins -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0 -format end
+    return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+figure "scan inputs missing hold before reorder" [scan_hold_misses]
+
+# Order the chains again under the tree, then rebuffer their long hops
+source flow/scan_order.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+figure "scan inputs missing hold after reorder" [scan_hold_misses]
+
 # Report the tree
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 foreach clock {clk ref_clk} {

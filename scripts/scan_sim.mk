@@ -2,7 +2,8 @@
 
 SCAN_SIM_DIR   := $(or $(BUILD),build)/scan_sim
 SCAN_SIM_GATES ?= $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/final.v,$(BUILD_DIR)/place.odb)
-SCAN_CHAINS    ?= $(BUILD_DIR)/reports/scan_chains.txt
+# The tree stage orders the chains again, so a netlist after it has the new order
+SCAN_CHAINS    ?= $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/reports/scan_chains_tree.txt,$(BUILD_DIR)/reports/scan_chains.txt)
 
 .PHONY: scan-sim scan-sim-case
 
