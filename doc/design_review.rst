@@ -13,8 +13,8 @@ Rows M1 to M4, T1 to T3 and P1 to P4 are faults that later work found in the
 design itself. The M rows came from the protocol models and the testbench,
 the T rows from the response path's latency and rate figures, and the P rows
 from the clock tree and routing runs. Each was fixed, or accepted and
-specified, as its row says, except P2, which is open. P1, P3 and P4 are fixed in
-the RTL, and their effect on the layout has not been measured yet.
+specified, as its row says. P1, P3 and P4 are fixed in the RTL and P2 in the
+flow, and their effect on the routed layout has not been measured yet.
 
 The last column names the testbench run (``test=NAME`` of
 ``scripts/run_bench.sh``), the Murphi models (``make model``) or the flow run
@@ -269,10 +269,17 @@ is marked as not run yet.
        2,048 scan inputs missed hold before repair, by up to 74 ps, and cost
        a large share of the hold buffers.
      - Medium
-     - Not fixed yet. The chains should be ordered again after the tree, by
-       leaf buffer within each wedge, so that each scan path stays under one
-       leaf where it can.
-     - Hold buffer count after the tree (``runs/cts_balance.rst``)
+     - The tree stage orders each chain again once the tree is built
+       (``flow/scan_order.tcl``, commit ``b723e90``). A chain keeps its flops
+       and its two ends, and runs through its inner flops group by group,
+       where a group is the flops on one leaf clock net. It goes to the
+       nearest group next and takes a group's flops nearest first.
+     - On the tree of ``fe2232a`` (``6_1_tree.odb``), the scan inputs that
+       missed hold at FF fell from 1,930 to 487, the changes of leaf net
+       along the chains from 10,786 to 2,470 and the chains' wire from
+       59,020 to 42,718 um. The shift simulation passed on all 17 chains of
+       the reordered database with the new order, and failed on the old
+       order. Hold buffer count after repair not measured yet.
    * - P3
      - Each bit of the one-hot prefix bank select ``read_bank`` in
        ``umh_ingress`` picks one of four 512-bit bank outputs into the prefix
