@@ -1,0 +1,55 @@
+# Larimar-UMH detailed routing
+# The routing stage sources this file after global routing. Run alone, it
+# starts again from the global route checkpoint.
+if {![info exists block]} {
+    source flow/corners.tcl
+    read_db $build/7_1_groute.odb
+    set block [ord::get_db_block]
+    set start [clock seconds]
+    set report [open $build/reports/route_summary.txt]
+    foreach line [split [string trim [read $report]] \n] {
+        lappend figures [string trim [string range $line 0 39]] [string trim [string range $line 40 end]]
+    }
+    close $report
+}
+
+# Fill the rows before detailed routing
+# Decap and filler cells placed after routing can break spacing to the
+# wires above them, so the router sees them as ordinary cells instead. Every
+# threshold flavour gets its own fillers, because the placer matches the
+# implant of the neighbours.
+set fillers {}
+foreach flavour {L R SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${size}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Route in detail, signals on M2 to M7
+# ROUTE_END_ITER caps the router's passes for a first look at a layout.
+set detail_start [clock seconds]
+set end_iteration 40
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+    set end_iteration $::env(ROUTE_END_ITER)
+}
+figure "detailed route passes allowed" $end_iteration
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $end_iteration \
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+figure "detailed route time (min)" [format %.1f [expr {([clock seconds] - $detail_start) / 60.0}]]
+
+# Count the router's violations and antennas
+set violations 0
+if {[file exists $build/reports/route_drc.rpt]} {
+    set report [open $build/reports/route_drc.rpt]
+    set violations [regexp -all {violation type} [read $report]]
+    close $report
+}
+figure "router violations" $violations
+figure "antenna violations" [check_antennas]
+figure "stage time (min)" [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
+write_figures $build/reports/route_summary.txt
+
+write_db $build/7_route.odb
