@@ -36,8 +36,8 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     set end_iteration $::env(ROUTE_END_ITER)
 }
 figure "detailed route passes allowed" $end_iteration
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $end_iteration \
-    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 figure "detailed route time (min)" [format %.1f [expr {([clock seconds] - $detail_start) / 60.0}]]
 
 # Count the router's violations and antennas
