@@ -22,3 +22,5 @@ ci_clean_clone,8132409,place,2.3,0,not run,not run,not run,10922,64646
 place_tracks,485b087,place,1.6,0,not run,not run,not run,10923,64687
 cts_tracks,fe2232a,cts,-61.5,-6359,7.4,not run,not run,,76348
 route_tracks,fe2232a,detailed route (stopped at the end of the session),-277.3,-54297,-30.3,0,not run,,77492
+place_rtl_fixes,4fe3f5e,place,-5.5,-6.6,not run,not run,not run,10416,64846
+cts_rtl_fixes,b723e90,cts,-1.9,-2,-11.8,not run,not run,,72419
