@@ -261,8 +261,10 @@ is marked as not run yet.
        of setup.
      - Every run of ``scripts/run_bench.sh`` passes with the figures
        unchanged (991 host lines per 1,000 cycles, longest response latency
-       7 cycles), ``test=backpressure`` included. Not measured on a layout
-       yet.
+       7 cycles), ``test=backpressure`` included. After the tree of
+       ``b723e90`` on this RTL, setup at SS is -1.9 ps (estimated wires) and
+       the port path is not among the worst (``runs/cts_rtl_fixes.rst``).
+       Not measured on routed wires yet.
    * - P2
      - The scan chains are stitched by location before the clock tree, so
        neighbouring flops of a chain sit under different leaf buffers. At FF
@@ -279,7 +281,9 @@ is marked as not run yet.
        along the chains from 10,786 to 2,470 and the chains' wire from
        59,020 to 42,718 um. The shift simulation passed on all 17 chains of
        the reordered database with the new order, and failed on the old
-       order. Hold buffer count after repair not measured yet.
+       order. In the flow, on the RTL of ``4fe3f5e``, 2,260 scan inputs
+       missed hold before the reorder and 562 after, and repair used 4,394
+       hold cells against 8,632 before (``runs/cts_rtl_fixes.rst``).
    * - P3
      - Each bit of the one-hot prefix bank select ``read_bank`` in
        ``umh_ingress`` picks one of four 512-bit bank outputs into the prefix
@@ -296,7 +300,9 @@ is marked as not run yet.
        are in the synthesized netlist, each with 33 loads.
      - Every run of ``scripts/run_bench.sh`` that reads prefixes passes
        (``test=workload``, ``test=align``, ``test=arrival`` and the rest).
-       Not measured on a layout yet.
+       After the tree of ``b723e90`` on this RTL, setup at SS is -1.9 ps
+       on estimated wires (``runs/cts_rtl_fixes.rst``). Not measured on
+       global or routed wires yet.
    * - P4
      - The last stage of the ``clk`` reset synchronizer drove the synchronous
        reset of every unit through one net. Placement repair built a chain of
@@ -309,4 +315,6 @@ is marked as not run yet.
        still feeds only the second, and the ready registers still take
        their reset from the second stage and copy 0 of the third.
      - Every run of ``scripts/run_bench.sh`` passes, ``test=reset_clk``
-       included. Not measured on a layout yet.
+       included. After the tree of ``b723e90`` on this RTL, setup at SS is
+       -1.9 ps on estimated wires (``runs/cts_rtl_fixes.rst``). Not measured
+       on global or routed wires yet.

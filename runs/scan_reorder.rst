@@ -12,7 +12,8 @@ which the scan shift simulation reads for a netlist after the tree.
 
 The trial ran ``runs/scan_reorder_trial.tcl`` on ``6_1_tree.odb`` of
 ``fe2232a`` (the tree before repair), with the chain order of the
-placement of ``485b087``, on three threads:
+placement of ``485b087`` copied to ``build/scan_reorder/reports``, on
+three threads:
 
 ::
 
