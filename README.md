@@ -27,11 +27,14 @@ lock, design, bench, coverage and mutants checks pass. CI holds them, with the
 flow through placement, the floorplan and scan check, the scan shift and
 four-state reset simulations and the early sign-off run.
 
-The RTL is frozen at commit `9b893dd`: no file in rtl/ has changed since, and
-an RTL change now needs a reason from a report, a review or a failing test.
-One such reason is on record and not yet acted on (design review row P1, the
-`host_write_ready` path to the output clock gates). runs/outline.rst gives the
-outline that 50% starting utilization gives from the measured cell area.
+The RTL was frozen at commit `9b893dd`, and an RTL change since needs a reason
+from a report, a review or a failing test. Four changes have one, each from the
+global routes of the tree of `fe2232a` and each a row of the design review:
+the host port's ready no longer reaches a clock gate (P1, `41a4b69`), the
+prefix bank select is kept in 16 copies (P3, `0ba0bab`), and every unit has
+its own last reset stage (P4, `4a7197e`, `4fe3f5e`). Every testbench run passes
+on them with the same figures. runs/outline.rst gives the outline that 50%
+starting utilization gives from the measured cell area.
 
 The block is **not signed off**, and the first full pass is not complete. The
 clock tree with split gates, balancing and macro clocks planned for hold is in
@@ -65,7 +68,7 @@ macros have only typical views, so every timing figure is an estimate.
 | Hold cells after the tree | no buffer on each macro input | 8,632 delay cells; 347 macro inputs still needed one | place_tracks, `fe2232a` |
 | Clock skew and insertion, `clk` | | 91.0 / 64.6 ps skew, 542.7 / 333.8 ps insertion at SS / FF | place_tracks, `fe2232a` |
 | Macro clock ahead of the mean register at FF | 15 to 25 ps | 24.6 ps | place_tracks, `fe2232a` |
-| Logic cells at synthesis | about 50,000 | 55,093 at `CONTEXTS` = 6 (+10.2%) | runs/contexts.rst, `11274cf` |
+| Logic cells at synthesis | about 50,000 | 55,093 at `CONTEXTS` = 6 (+10.2%); 55,183 after the RTL fixes | runs/contexts.rst, `11274cf`; runs/cts_rtl_fixes.rst, `4fe3f5e` |
 | Cells after placement, tree and tie split | | 64,687 placed; 76,348 after the tree; 77,492 with the tie cells | place_tracks, `485b087`, `fe2232a` |
 | Cells after routing | | not routed yet | |
 | SRAM macros | 22 | 22 | every run |
@@ -83,8 +86,8 @@ macros have only typical views, so every timing figure is an estimate.
 | Response flit to host port | at most 8 cycles | 7 | test=workload, `9b893dd` |
 | Ingress flits per 1000 cycles | at least 980 | 999 | test=workload, `9b893dd` |
 | Host lines per 1000 cycles | at least 980 | 991 | test=workload, `9b893dd` |
-| Coverage, lines and branches | at least 90% each | 99.6%, 99.5% | sign-off coverage, CI at `79918b9` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, CI at `79918b9` |
+| Coverage, lines and branches | at least 90% each | 99.6%, 99.5% | sign-off coverage, `4fe3f5e` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants, `4fe3f5e` |
 
 The protocol models (`make model`) pass with all nine seeded faults caught, and
 the long stamp-wrap run passes (`scripts/run_bench.sh --long`).
@@ -98,6 +101,7 @@ the long stamp-wrap run passes (`scripts/run_bench.sh --long`).
 | `make model` | The two Murphi protocol models and their seeded faults (outside CI) |
 | `make place` | Synthesis, scan, floorplan, power grid and placement into build/larimar_umh/ (`CONTEXTS=N` and `FLOW_THREADS=N` may be given) |
 | `make cts`, `make route`, `make finish` | Clock tree, routing and the finished layout with its GDS (runs/cts_balance.rst, runs/route_full.rst) |
+| `make detail-route` | Detailed routing alone from the global route checkpoint; `ROUTE_END_ITER=N` caps the router's passes |
 | `make eco` | Timing ECO on the routed layout on extracted wires (written, not run yet) |
 | `make signoff` | Builds to the finished layout, runs the whole sign-off, recording its figures in runs/signoff.csv, and then `make final-checks` |
 | `make final-checks` | The own checks of the finished layout: floorplan rules with utilization, SLVT and spares, the scan shift and four-state simulations on `final.v`, and clock insertion and skew per corner |
