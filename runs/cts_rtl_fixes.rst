@@ -76,5 +76,48 @@ behind the row clock gate and is clocked 93 ps before the capture flop at
 FF, and hold repair, which may not break setup, left the path. This is a
 skew problem of the tree, not of the RTL.
 
-The new tree has not been routed yet. Its global route is the next step
-that measures P1, P3 and P4 on wires.
+Global route
+------------
+
+The tree was then routed globally with the routing stage of ``5af6dec``
+on six threads (``make route BUILD=build/v3 FLOW_THREADS=6``), beside the
+whole sign-off run of the first routed layout, and stopped once the global
+route checkpoint was written. Detailed routing of this tree was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on the global routes
+     - Tree ``fe2232a``
+     - Tree ``b723e90``, RTL ``4fe3f5e``
+   * - Cells after the tie split
+     - 77,492
+     - 73,563
+   * - Overflow
+     - 0
+     - 0
+   * - Setup at SS (ps)
+     - -277.3 (TNS -54,297)
+     - -73.8 (TNS -5,448)
+   * - Hold at FF (ps)
+     - -30.3 (TNS -572)
+     - -29.8 (TNS -63)
+
+The prefix bank select, the reset chain and the host port no longer appear
+among the worst paths. The worst path now starts at
+``u_merge.transport_valid``, which reaches about 250 loads through a chain
+of five BUFx16f before the line pipeline's data inputs:
+
+::
+
+    2    5.2   26.9   50.3  638.2 ^ u_merge.transport_valid$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_SL)
+   11   21.7   94.8   58.7  696.9 ^ rebuffer4884/Y (BUFx3_ASAP7_75t_L)
+   34   37.2   51.3   59.3  756.2 ^ load_slew4571/Y (BUFx16f_ASAP7_75t_R)
+   60   45.6   61.4   90.3  846.5 ^ load_slew4570/Y (BUFx16f_ASAP7_75t_R)
+   ...
+              112.1    9.7 1509.6 v u_merge.stage1_data[458]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                           -73.8   slack (VIOLATED)
+
+The next worst end on a clock gate enable fed from ``arrival_valid``
+(-72.6 ps) and on ``u_staging.in_read_select`` from the port
+``net_response_tag`` (-58.0 ps).

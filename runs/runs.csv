@@ -24,3 +24,4 @@ cts_tracks,fe2232a,cts,-61.5,-6359,7.4,not run,not run,,76348
 route_tracks,fe2232a,detailed route (stopped at the end of the session),-277.3,-54297,-30.3,0,not run,,77492
 place_rtl_fixes,4fe3f5e,place,-5.5,-6.6,not run,not run,not run,10416,64846
 cts_rtl_fixes,b723e90,cts,-1.9,-2,-11.8,not run,not run,,72419
+groute_rtl_fixes,5af6dec,global route (detailed route not run),-73.8,-5448,-29.8,0,not run,,73563
