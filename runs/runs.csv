@@ -25,3 +25,5 @@ route_tracks,fe2232a,detailed route (stopped at the end of the session),-277.3,-
 place_rtl_fixes,4fe3f5e,place,-5.5,-6.6,not run,not run,not run,10416,64846
 cts_rtl_fixes,b723e90,cts,-1.9,-2,-11.8,not run,not run,,72419
 groute_rtl_fixes,5af6dec,global route (detailed route not run),-73.8,-5448,-29.8,0,not run,,73563
+route_first_pass,5af6dec,detailed route (capped at two passes) and finish,-331.7,-61080,-53.1,0,4845 router markers (deck not ended),,77492
+dr_full_stopped,f7b804d,detailed route (stopped in pass 1 at 17880 markers),,,,0,31654 after pass 0,,77492

@@ -36,52 +36,52 @@ its own last reset stage (P4, `4a7197e`, `4fe3f5e`). Every testbench run passes
 on them with the same figures. runs/outline.rst gives the outline that 50%
 starting utilization gives from the measured cell area.
 
-The block is **not signed off**, and the first full pass is not complete. The
-clock tree with split gates, balancing and macro clocks planned for hold is in
-place (runs/cts_balance.rst), and global routing has no overflow, but detailed
-routing stopped on the pins of nine macros that lay off the M4 tracks
-(runs/route_full.rst). The floorplan now snaps macros to the tracks and checks
-it (`485b087`). That floorplan places with every rule passing, and its tree
-(`fe2232a`) brings the macro clocks 24.6 ps ahead at FF as planned
-(runs/place_tracks.rst). It routes globally without overflow, and the
-detailed router reads it without a pin off the track grid, but detailed
-routing was not run to its end in this session. No routed database, GDS or full sign-off run exists yet, so
-signoff/pending lists every layout check as open with the figure that stands
-for it.
+The block is **not signed off**. The first full pass is complete, however
+dirty: the tree of `fe2232a` (RTL of `9b893dd`) was routed with the
+detailed router capped at two passes, streamed to GDS, and put through the
+whole sign-off with `--record` (runs/route_first_pass.rst). Every check but
+drc, clocks, rtl, macros, goals and record had its verdict when the results
+were committed. The run had not ended, so runs/signoff.csv is not written yet. Setup misses by 331.7 ps at SS on routed
+wires, the router leaves 4,845 markers, the IR drop is 8.6%, the scan
+enable trunk breaks the slew limit and the gate-level simulation fails; each
+stands in signoff/pending with its figure. The RTL fixes since then bring
+setup on the global routes from -277.3 ps to -73.8 ps and halve the hold
+cells (runs/cts_rtl_fixes.rst); that tree is not routed in detail yet.
 
 ## Targets and measured results
 
-Figures name the run that made them and its commit. Bench, coverage and
-mutant figures come from sign-off's function checks (`--only
-bench,coverage,mutants`); the bench figures were the same on `9b893dd` and
-`6741ef2`. Placement and clock tree figures come from the tracked floorplan
-(placement of `485b087`, tree of `fe2232a`) and, where marked, from the
-earlier placement of `deff5ea` with its tree of `6dcff0f`. Global route
-figures come from the third routing attempt on the earlier tree (`2c85b4d`). They use estimated wires, and the
-macros have only typical views, so every timing figure is an estimate.
+Figures name the run that made them and its commit. Routed figures come from
+the whole sign-off run of the first routed layout (runs/route_first_pass.rst:
+tree `fe2232a`, RTL `9b893dd`, detailed routing capped at two passes by
+`5af6dec`). Figures marked "fixed RTL" come from the tree of `b723e90` on the
+RTL of `4fe3f5e` (runs/cts_rtl_fixes.rst), on estimated or global-route
+wires. The macros have only typical views, so every timing, power and IR
+figure is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, `func`, 0.943 ns | 0 at sign-off | +1.6 ps placed (ideal clocks); -61.5 ps, TNS -6,359 ps after the tree; on the earlier tree -249.1 ps on the global routes | place_tracks, `485b087`, `fe2232a`; route_full, `2c85b4d` |
-| Hold at SS and FF | 0 | +13.5 ps at SS, +7.4 ps at FF after the tree; on the earlier tree -87.4 ps at FF on the global routes | place_tracks, `fe2232a`; route_full, `2c85b4d` |
-| Setup and hold in `shift` | 0 | not run (no routed database) | |
-| Hold cells after the tree | no buffer on each macro input | 8,632 delay cells; 347 macro inputs still needed one | place_tracks, `fe2232a` |
-| Clock skew and insertion, `clk` | | 91.0 / 64.6 ps skew, 542.7 / 333.8 ps insertion at SS / FF | place_tracks, `fe2232a` |
-| Macro clock ahead of the mean register at FF | 15 to 25 ps | 24.6 ps | place_tracks, `fe2232a` |
-| Logic cells at synthesis | about 50,000 | 55,093 at `CONTEXTS` = 6 (+10.2%); 55,183 after the RTL fixes | runs/contexts.rst, `11274cf`; runs/cts_rtl_fixes.rst, `4fe3f5e` |
-| Cells after placement, tree and tie split | | 64,687 placed; 76,348 after the tree; 77,492 with the tie cells | place_tracks, `485b087`, `fe2232a` |
-| Cells after routing | | not routed yet | |
+| Setup at SS, `func`, 0.943 ns | 0 at sign-off | -331.7 ps routed (878 endpoints, TNS -61.1 ns), -134.1 ps at TT, -21.1 ps at FF; fixed RTL: -1.9 ps after the tree, -73.8 ps on the global routes | sign-off, route_first_pass; cts_rtl_fixes, `b723e90` |
+| Hold, `func` | 0 | -19.1 ps at SS, -35.0 ps at TT, -53.1 ps at FF (128 endpoints) routed; fixed RTL: -11.8 ps at FF after the tree | sign-off, route_first_pass; cts_rtl_fixes |
+| Setup and hold in `shift` | 0 | setup -612.7 ps at SS on the reset from `rst_n` (3,344 endpoints), hold as in `func` | sign-off, route_first_pass |
+| Hold cells after the tree | no buffer on each macro input | 8,632; fixed RTL with the scan reorder: 4,394, 282 macro inputs needing one before repair | place_tracks, `fe2232a`; cts_rtl_fixes, `b723e90` |
+| Clock skew and insertion, `clk` | | routed, by the own script: 85.0 / 47.5 ps skew, 334.0 / 198.8 ps insertion, not trusted, since sign-off's reports clock the worst path's registers at 468 to 566 ps at SS; after the tree 91.0 / 64.6 ps skew, 542.7 / 333.8 ps insertion at SS / FF (estimated wires) | `make clock-figures`, route_first_pass; place_tracks, `fe2232a` |
+| Macro clock ahead of the mean register at FF | 15 to 25 ps | 24.6 ps after the tree; 39.2 ps routed by `make clock-figures` | place_tracks, `fe2232a`; route_first_pass |
+| Logic cells at synthesis | about 50,000 | 55,093 at `CONTEXTS` = 6 (+10.2%); 55,183 with the fixed RTL | runs/contexts.rst, `11274cf`; cts_rtl_fixes, `4fe3f5e` |
+| Cells after placement and the tree | | 64,687 placed, 76,348 after the tree; fixed RTL: 64,846 and 72,419 | place_tracks, `485b087`, `fe2232a`; cts_rtl_fixes |
+| Cells after routing | | 77,492 (with the tie cells; 173,372 fill and decap cells apart) | route_first_pass |
 | SRAM macros | 22 | 22 | every run |
-| Macro pins on the M4 tracks | all | all 22 macros (9 were off before) | place_tracks, `485b087` |
-| Starting utilization on the L | 50% | 51.5% | place_tracks, `485b087` |
+| Macro pins on the M4 tracks | all | all 22 macros | `make final-checks`, route_first_pass |
+| Utilization on the L | 50% at the start | 51.5% placed, 53.4% routed | place_tracks, `485b087`; `make final-checks`, route_first_pass |
 | Outline at 50% | | 345.81 x 304.70 um, L of 90,615 um2 | runs/outline.rst, `deff5ea` |
-| SLVT share of cells | at most 28% | 1.6% | place_tracks, `485b087` |
-| Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.90%, worst 18.4 um | place_tracks, `485b087` |
-| Global route overflow | 0 | 0 (setup -277.3 ps, hold -30.3 ps at FF on the global routes) | place_tracks, `fe2232a` |
-| Router violations, DRC, LVS, antennas | clean | not run: detailed routing stopped (DRT-0255) | route_full, `2c85b4d` |
-| Static IR drop per rail, power | at most 2% | not run | |
-| Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 pass the shift simulation on the placed netlist | make scan-sim, CI at `79918b9` |
-| Control outputs after reset | never unknown | 6 of 6 known on the RTL and the placed netlist | make xsim, CI at `79918b9` |
+| SLVT share of cells | at most 28% | 2.1% routed | `make final-checks`, route_first_pass |
+| Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.50% routed, worst 18.4 um | `make final-checks`, route_first_pass |
+| Global route overflow | 0 | 0; setup on the global routes -277.3 ps, fixed RTL -73.8 ps | route_first_pass; cts_rtl_fixes |
+| Router violations | 0 | 4,845 after two passes (capped) | route_first_pass |
+| DRC, LVS, antennas | clean | DRC not judged yet (the run's deck had not ended); LVS 189 shorts, opens, ports and wells pass; antennas none (the kit has no rules) | sign-off, route_first_pass |
+| Static IR drop per rail | at most 2% | 8.6% VDD, 8.56% VSS, in the gap between the prefix rows | sign-off, route_first_pass |
+| Power | | the check passes; its figure is written only when the run ends, and the run had not ended | sign-off, route_first_pass |
+| Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 pass the shift simulation on the final netlist | `make final-checks`, route_first_pass |
+| Control outputs after reset | never unknown | 6 of 6 known on the RTL and the final netlist | `make final-checks`, route_first_pass |
 | Search result after acceptance | at most 72 cycles | 70 | test=workload, `9b893dd` |
 | Response flit to host port | at most 8 cycles | 7 | test=workload, `9b893dd` |
 | Ingress flits per 1000 cycles | at least 980 | 999 | test=workload, `9b893dd` |
