@@ -82,7 +82,7 @@ configuration of this layout), with its build folder on the same disk:
 
     signoff run signoff/larimar_umh.toml --record --out build/signoff/full -j 8
 
-It had run 42 minutes, with the deck's 217 windows and the timing audits
+It had run 50 minutes, with the deck's 217 windows and the timing audits
 still going, when these results were committed, so it has no verdict and
 runs/signoff.csv is not written. ``runs/signoff_first_pass.txt`` keeps the
 verdict lines that it had printed.
@@ -94,7 +94,7 @@ verdict lines that it had printed.
      - Result
    * - lock, size, structure, design, crossings, bench, coverage
      - pass
-   * - placement, grid, antenna, equiv, parasitics, corners, power
+   * - placement, grid, antenna, equiv, parasitics, corners, power, macros
      - pass, but for their stale pending rows, which are removed
    * - slack
      - ``func`` setup -331.7 ps at SS (878 endpoints, TNS -61.1 ns) on the
@@ -111,7 +111,7 @@ verdict lines that it had printed.
      - 8.6% on VDD and 8.56% on VSS against 2%, worst at y = 211.4 um
    * - gatesim
      - 0 of 22 runs pass on the synthesized and the final netlist
-   * - drc, routing, clocks, rtl, macros, goals, mutants, record
+   * - drc, routing, clocks, rtl, goals, mutants, record
      - not ended
 
 The worst setup path is the prefix bank select, 331.7 ps short on routed

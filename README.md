@@ -40,7 +40,7 @@ The block is **not signed off**. The first full pass is complete, however
 dirty: the tree of `fe2232a` (RTL of `9b893dd`) was routed with the
 detailed router capped at two passes, streamed to GDS, and put through the
 whole sign-off with `--record` (runs/route_first_pass.rst). Every check but
-drc, clocks, rtl, macros, goals and record had its verdict when the results
+drc, routing, clocks, rtl, goals, mutants and record had its verdict when the results
 were committed. The run had not ended, so runs/signoff.csv is not written yet. Setup misses by 331.7 ps at SS on routed
 wires, the router leaves 4,845 markers, the IR drop is 8.6%, the scan
 enable trunk breaks the slew limit and the gate-level simulation fails; each
