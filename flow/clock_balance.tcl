@@ -124,3 +124,143 @@ proc latency_spread {clock corner} {
     return [list [lindex $times 0] [lindex $times [expr {$count / 10}]] [mean_of $times] \
         [lindex $times [expr {9 * $count / 10}]] [lindex $times end]]
 }
+
+# Clock arrival at any pin of a tree at one corner, in ps
+# Midway between early and late, as for the registers.
+proc pin_arrival {pin_name clock corner} {
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        return ""
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock $corner]} {
+        return ""
+    }
+    return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+# Registers on port paths
+# A register is on a port path when a timed path starts at an input and ends
+# at it, or starts at it and ends at an output. Names are given without the
+# backslashes that the database keeps before brackets.
+proc port_registers {} {
+    set found [dict create]
+    foreach path_end [find_timing_paths -from [all_inputs] -path_delay max \
+            -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set name [string map {\\ {}} [get_full_name [get_property $path_end endpoint]]]
+        set slash [string last / $name]
+        if {$slash > 0} {
+            dict set found [string range $name 0 [expr {$slash - 1}]] 1
+        }
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max \
+            -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+        set name [string map {\\ {}} [get_full_name [get_property $path_end startpoint]]]
+        set slash [string last / $name]
+        if {$slash > 0} {
+            dict set found [string range $name 0 [expr {$slash - 1}]] 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# Spread of the port registers around the mean register latency
+# Returns the number of port registers, the number farther than band ps
+# from the mean, the worst distance and its pin.
+proc port_register_spread {clock corner band} {
+    set latencies [register_latencies $clock $corner]
+    set mean [mean_of [dict values $latencies]]
+    set ports [dict create]
+    foreach name [port_registers] {
+        dict set ports $name 1
+    }
+    set count 0
+    set over 0
+    set worst 0.0
+    set worst_pin ""
+    dict for {pin latency} $latencies {
+        if {![dict exists $ports [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]} {
+            continue
+        }
+        incr count
+        set distance [expr {$latency - $mean}]
+        if {abs($distance) > $band} {
+            incr over
+        }
+        if {abs($distance) > abs($worst)} {
+            set worst $distance
+            set worst_pin $pin
+        }
+    }
+    return [list $count $over $worst $worst_pin]
+}
+
+# Move late port registers up the clock tree
+# A port register more than band ps after the mean register latency takes
+# its clock from the input net of the buffer that drives it, and so on up,
+# until its clock pin would arrive at most target ps after the mean. The walk
+# stops at a clock gate or the root. The nets that change are added to the
+# global dict eco_nets, for the router. Early port registers are reported,
+# not moved.
+proc bring_port_registers_forward {clock corner band target} {
+    global eco_nets
+    set block [ord::get_db_block]
+    set latencies [register_latencies $clock $corner]
+    set mean [mean_of [dict values $latencies]]
+    set ports [dict create]
+    foreach name [port_registers] {
+        dict set ports $name 1
+    }
+    set moved 0
+    set short 0
+    set early 0
+    dict for {pin latency} $latencies {
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        if {![dict exists $ports [string map {\\ {}} $inst_name]]} {
+            continue
+        }
+        if {$latency - $mean < -$band} {
+            incr early
+            continue
+        }
+        if {$latency - $mean <= $band} {
+            continue
+        }
+        set iterm [[$block findInst $inst_name] findITerm [string range $pin [expr {$slash + 1}] end]]
+        set start [$iterm getNet]
+        set net $start
+        set arrival $latency
+        while {$arrival - $mean > $target} {
+            set driver ""
+            foreach sink [$net getITerms] {
+                if {[$sink isOutputSignal]} {
+                    set driver [$sink getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set above [pin_arrival [$driver getName]/A $clock $corner]
+            if {$above eq ""} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+            set arrival $above
+        }
+        if {$net ne $start} {
+            $iterm disconnect
+            $iterm connect $net
+            dict set eco_nets [$start getName] 1
+            dict set eco_nets [$net getName] 1
+            incr moved
+        }
+        if {$arrival - $mean > $band} {
+            incr short
+        }
+    }
+    puts [format "ECO port registers: mean %.1f ps, %d moved up the tree, %d still over %.1f ps, %d early" \
+        $mean $moved $short $band $early]
+    return [list $moved $short $early]
+}
