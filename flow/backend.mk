@@ -36,10 +36,16 @@ global-route: $(BUILD_DIR)/7_route.inputs $(BUILD_DIR)/6_cts.odb | $(SS_LIBS) $(
 detail-route: | $(SS_LIBS) $(FF_LIBS)
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) -log $(BUILD_DIR)/logs/7_2_detail_route.log flow/detail_route.tcl
 
+# FINISH_FROM names the checkpoint that is finished: 8_eco (the default)
+# after the timing ECO, or 7_route to finish the routed layout as it is.
+FINISH_FROM   ?= 8_eco
+export FINISH_FROM
 finish: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.inputs: flow/finish.tcl flow/corners.tcl FORCE
-	$(record_inputs)
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/8_eco.odb
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "CONTEXTS=$(CONTEXTS)"; echo "FINISH_FROM=$(FINISH_FROM)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/$(FINISH_FROM).odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_finish.log flow/finish.tcl
 
 # Clock insertion and skew of the final layout, one corner a session
@@ -56,7 +62,7 @@ clock-figures: | $(SS_LIBS) $(FF_LIBS)
 # Timing ECO on the routed layout
 .PHONY: eco
 eco: $(BUILD_DIR)/8_eco.odb
-$(BUILD_DIR)/8_eco.inputs: flow/eco.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
+$(BUILD_DIR)/8_eco.inputs: flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
 	$(record_inputs)
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.inputs $(BUILD_DIR)/7_route.odb | $(SS_LIBS) $(FF_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_eco.log flow/eco.tcl

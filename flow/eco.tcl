@@ -1,5 +1,7 @@
 # Larimar-UMH timing ECO on the routed layout
 source flow/corners.tcl
+source /opt/signoff/sdc.tcl
+source flow/clock_balance.tcl
 
 read_checkpoint $build/7_route.odb
 set_wire_parasitics
@@ -59,6 +61,21 @@ figure "WNS hold slow before ECO (ps)" [format %.1f [worst_slack min slow]]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/eco_setup_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/eco_hold_before.txt
 
+# Port register figures
+# The port budgets count from the mean register latency, and every register
+# on a port path must be clocked within 5% of the period of it (47.15 ps).
+# bring_port_registers_forward (flow/clock_balance.tcl) is not called here:
+# on the first layout it moved 128 clock pins, but 84 of the late registers
+# sit behind clock gates that it cannot pass, and its effect on the other
+# registers was not measured on extracted wires. Nets that an edit changes
+# go into eco_nets for the router.
+set eco_nets [dict create]
+set port_band [expr {0.05 * 943.0}]
+lassign [port_register_spread clk slow $port_band] count over worst worst_pin
+figure "port registers" $count
+figure "port registers over before ECO" $over
+figure "port register worst before ECO (ps)" [format "%.1f (%s)" $worst $worst_pin]
+
 # Lock every cell in place
 # Locked cells keep their place through legalization, so only new and
 # resized cells move.
@@ -79,6 +96,53 @@ repair_timing -hold -hold_margin 5
 # that stopped on RSZ-0074 (a 79-load net whose route reached one pin).
 set_repair_cells
 repair_timing -setup -repair_tns 10 -phases LEGACY -skip_buffer_removal -skip_buffering -skip_gate_cloning
+
+# Upsize the drivers of nets over their capacitance limit
+# Setup repair leaves a driver over the limit where timing is met. Each is
+# swapped for the next larger drive of the same function and threshold.
+proc drive_of {name} {
+    if {[regexp {x(\d*)(?:p(\d+))?f?_ASAP7} $name -> whole part]} {
+        return [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0 : "0.$part")}]
+    }
+    return 0
+}
+proc upsize_overloaded_drivers {} {
+    set upsized 0
+    foreach scene {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -max_capacitance -violators -scenes $scene -no_line_splits
+        set text [sta::redirect_string_end]
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+                continue
+            }
+            set inst [get_cells $inst_name]
+            set cell [get_lib_cells -of_objects $inst]
+            set name [get_name $cell]
+            regexp {^([A-Za-z0-9]+?)x[\dp]+(f?)(_ASAP7_75t_\w+)$} $name -> base flavour suffix
+            set best ""
+            foreach other [get_lib_cells */${base}x*$suffix] {
+                set other_name [get_name $other]
+                # The barred drives of set_repair_cells stay out
+                if {[string match *x1p* $other_name] || [string match *xp* $other_name] || [drive_of $other_name] <= [drive_of $name]} {
+                    continue
+                }
+                if {$best eq "" || [drive_of $other_name] < [drive_of $best]} {
+                    set best $other_name
+                }
+            }
+            if {$best ne ""} {
+                replace_cell $inst_name [lindex [get_lib_cells */$best] 0]
+                puts "ECO upsized $inst_name from $name to $best for its load"
+                incr upsized
+            } else {
+                puts "ECO found no larger drive for $inst_name ($name)"
+            }
+        }
+    }
+    return $upsized
+}
+figure "drivers upsized for their load" [upsize_overloaded_drivers]
 
 # Legalize the new and resized cells
 # A resized cell keeps its lock, and a locked cell that grew overlaps its
@@ -118,6 +182,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach name [dict keys $eco_nets] {
+    dict set changed $name [$block findNet $name]
+}
 foreach net [dict values $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -148,6 +215,23 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Keep the guides of the rerouted nets alone
+# Every net keeps the guides of the first global route in the database. With
+# them the detailed router assigns tracks to all of them again over the
+# existing wires, which took over 27 GB in a trial on the first layout; with
+# the guides of the wired nets cleared it assigned the rerouted nets alone in
+# 38 s and 3 GB. The router's first pass after that still works over the
+# whole die: on three threads it grew past 7 GB and was stopped, so the ECO
+# needs the machine as a routing stage does.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+        $net clearGuides
+        incr cleared
+    }
+}
+figure "nets kept as routed" $cleared
+
 # Route in detail
 # ROUTE_END_ITER caps the router's passes, as in the routing stage.
 set end_iteration 40
@@ -176,6 +260,9 @@ figure "TNS hold fast after ECO (ps)" [format %.0f [total_negative_slack min fas
 figure "WNS hold slow after ECO (ps)" [format %.1f [worst_slack min slow]]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/eco_setup_after.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/eco_hold_after.txt
+lassign [port_register_spread clk slow $port_band] count over worst worst_pin
+figure "port registers over after ECO" $over
+figure "port register worst after ECO (ps)" [format "%.1f (%s)" $worst $worst_pin]
 figure "cells" [count_cells]
 figure "stage time (min)" [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
 write_figures $build/reports/eco_summary.txt

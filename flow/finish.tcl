@@ -1,7 +1,16 @@
 # Larimar-UMH finishing
 source flow/corners.tcl
 
-read_db $build/8_eco.odb
+# The timing ECO's checkpoint, or the routed layout as it is
+set finish_from 8_eco
+if {[info exists ::env(FINISH_FROM)] && $::env(FINISH_FROM) ne ""} {
+    set finish_from $::env(FINISH_FROM)
+}
+if {$finish_from ni {8_eco 7_route}} {
+    fail "FINISH_FROM is $finish_from, not 8_eco or 7_route"
+}
+puts "FINISH from $finish_from.odb"
+read_db $build/$finish_from.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
