@@ -62,7 +62,7 @@ clock-figures: | $(SS_LIBS) $(FF_LIBS)
 # Timing ECO on the routed layout
 .PHONY: eco
 eco: $(BUILD_DIR)/8_eco.odb
-$(BUILD_DIR)/8_eco.inputs: flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
+$(BUILD_DIR)/8_eco.inputs: flow/eco.tcl flow/eco_procs.tcl flow/clock_balance.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
 	$(record_inputs)
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.inputs $(BUILD_DIR)/7_route.odb | $(SS_LIBS) $(FF_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_eco.log flow/eco.tcl
