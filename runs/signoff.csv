@@ -3,16 +3,16 @@ larimar_umh,bench_host_lines_per_kcycle,991
 larimar_umh,bench_ingress_flits_per_kcycle,999
 larimar_umh,bench_response_latency_cycles,7
 larimar_umh,bench_search_latency_cycles,70
-larimar_umh,cell_area_um2,12266.9
-larimar_umh,core_area_um2,99553.4
-larimar_umh,die_area_um2,102304
-larimar_umh,excepted_endpoints,7346
+larimar_umh,cell_area_um2,12175.8
+larimar_umh,core_area_um2,99713.2
+larimar_umh,die_area_um2,102466
+larimar_umh,excepted_endpoints,7490
 larimar_umh,exceptions,8
-larimar_umh,hold_slack_ns,-0.053078
+larimar_umh,hold_slack_ns,-0.045101
 larimar_umh,max_delays_ns,0.943
 larimar_umh,period_ns,0.943
-larimar_umh,power_mw,201.239
-larimar_umh,setup_slack_ns,-0.61265
-larimar_umh,synth_cells,55230
-larimar_umh,timed_endpoints,65793
-larimar_umh,wire_length_um,1.0239e+06
+larimar_umh,power_mw,198.954
+larimar_umh,setup_slack_ns,-0.660004
+larimar_umh,synth_cells,56527
+larimar_umh,timed_endpoints,66146
+larimar_umh,wire_length_um,1.01131e+06

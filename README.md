@@ -67,16 +67,26 @@ each open item has a fix that is not yet on a routed layout:
   took setup from -331.7 ps to -97.4 ps and cleared hold before rerouting, and
   it has not yet run through detailed routing (runs/eco_first.rst).
 
-The routing of the fixed RTL's tree was killed for lack of memory in the
-router's second pass (runs/route_v3.rst). The current RTL and grid have a
-tree and a global route with no overflow (runs/cts_v6.rst): setup -18.4 ps
-and hold +2.5 ps after the tree, -73.7 ps and -59.6 ps on the global routes.
-No layout of the current RTL is routed in detail yet. The port registers' clock skew (83.5 ps against 47.15 ps) and the
-router's markers still need work of their own.
+The current RTL and grid are now routed in detail (runs/route_v6.rst): the
+router's passes 0 to 3 left 166 markers, and the layout, finished without
+the ECO, went through the whole sign-off (`dfc28cc`, recorded in
+runs/signoff.csv): 20 checks pass, ir and gatesim among them (IR drop
+1.31% on VDD, every gate-level run passing); routing, drc, lvs, slack,
+clocks and electrical stay open in signoff/pending with their figures. The
+worst func setup is -30.7 ps at SS on the `event_ready` input budget, hold
+-45.1 ps at FF, and shift setup -660 ps from `rst_n` through the test-mode
+reset bypass under a 943 ps bound that the shift SDC has not changed. The
+ECO's repair ran on this layout but its detailed routing did not fit in
+memory beside the sign-off run, so it is not on the layout. The M6 markers
+at the notch-edge ports, the port registers' clock skew (57.3 ps against
+47.15 ps) and the clock-pin slew still need work of their own.
 
 ## Targets and measured results
 
-Figures name the run that made them and its commit. Routed figures come from
+Figures name the run that made them and its commit. The newest routed
+figures are those of runs/route_v6.rst (RTL `1d8f9ff`, flow `dfc28cc`,
+routed without the ECO) and its whole sign-off run; the table below still
+gives the first routed layout's figures beside them where noted. Routed figures come from
 the whole sign-off run of the first routed layout (runs/route_first_pass.rst:
 tree `fe2232a`, RTL `9b893dd`, detailed routing capped at two passes by
 `5af6dec`), recorded in runs/signoff.csv. Figures marked "fixed RTL" come
@@ -86,9 +96,9 @@ typical views, so every timing, power and IR figure is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, `func`, 0.943 ns | 0 at sign-off | -331.7 ps routed (878 endpoints, TNS -61.1 ns), -134.1 ps at TT, -21.1 ps at FF; -97.4 ps after the ECO's repair before rerouting; fixed RTL: -67.9 ps on the global routes of `b723e90`; current RTL: -18.4 ps after the tree, -73.7 ps on the global routes | sign-off, route_first_pass; eco_first, `518102e`; route_v3, `3684d36`; cts_v6, `57801c4` |
-| Hold, `func` | 0 | -19.1 ps at SS, -35.0 ps at TT, -53.1 ps at FF (128 endpoints) routed; +4.6 ps at FF after the ECO's 63 hold buffers before rerouting; fixed RTL: -45.1 ps at FF on the global routes | sign-off, route_first_pass; eco_first; route_v3 |
-| Setup and hold in `shift` | 0 | setup -612.7 ps at SS on the reset from `rst_n` (3,344 endpoints), hold as in `func` | sign-off, route_first_pass |
+| Setup at SS, `func`, 0.943 ns | 0 at sign-off | current RTL routed: -30.7 ps (113 endpoints, TNS -1.10 ns), no ECO; first layout: -331.7 ps routed (878 endpoints, TNS -61.1 ns), -134.1 ps at TT, -21.1 ps at FF; -97.4 ps after the ECO's repair before rerouting; fixed RTL: -67.9 ps on the global routes of `b723e90`; current RTL: -18.4 ps after the tree, -73.7 ps on the global routes | sign-off, route_v6, `dfc28cc`; sign-off, route_first_pass; eco_first, `518102e`; route_v3, `3684d36`; cts_v6, `57801c4` |
+| Hold, `func` | 0 | current RTL routed: -16.6 / -35.9 / -45.1 ps at SS / TT / FF (16 endpoints at FF), no ECO; first layout: -19.1 ps at SS, -35.0 ps at TT, -53.1 ps at FF (128 endpoints) routed; +4.6 ps at FF after the ECO's 63 hold buffers before rerouting; fixed RTL: -45.1 ps at FF on the global routes | sign-off, route_v6, `dfc28cc`; sign-off, route_first_pass; eco_first; route_v3 |
+| Setup and hold in `shift` | 0 | current RTL routed: setup -660 ps at SS from `rst_n` through the test-mode reset bypass (3,722 endpoints), hold as in `func`; first layout: -612.7 ps (3,344 endpoints) | sign-off, route_v6, `dfc28cc`; sign-off, route_first_pass |
 | Hold cells after the tree | no buffer on each macro input | 8,632; fixed RTL with the scan reorder: 4,394, 282 macro inputs needing one before repair; current RTL: 4,748, 419 before repair | place_tracks, `fe2232a`; cts_rtl_fixes, `b723e90`; cts_v6, `57801c4` |
 | Clock skew and insertion, `clk` | port registers within 5% of the period of the mean (sign-off) | routed: skew 135.3 / 97.5 ps, mean insertion 488.3 / 301.9 ps at SS / FF by the own script on sign-off's SPEF, equal to sign-off's; port registers up to 83.5 ps from the mean against 47.15 ps (128 of 2,157); clock-pin slew 81.0 ps at TT against 60 ps | `make clock-figures`, sign-off, route_first_pass |
 | Macro clock ahead of the mean register at FF | 15 to 25 ps | 24.6 ps after the tree; 25.6 ps routed | place_tracks, `fe2232a`; `make clock-figures`, route_first_pass |
@@ -102,9 +112,9 @@ typical views, so every timing, power and IR figure is an estimate.
 | SLVT share of cells | at most 28% | 2.1% routed | `make final-checks`, route_first_pass |
 | Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.50% routed, worst 18.4 um | `make final-checks`, route_first_pass |
 | Global route overflow | 0 | 0 in every run; setup on the global routes -277.3 ps, fixed RTL -73.8 ps, then -67.9 ps with the M2 reserve | route_first_pass; cts_rtl_fixes; route_v3 |
-| Router violations | 0 | 3,942 by sign-off's check after two passes (capped), with 336 shorts; fixed RTL with the M2 reserve: 26,714 after pass 0, against 31,654 before | sign-off, route_first_pass; route_v3 |
-| DRC, LVS, antennas | clean | DRC 148 markers in 10 rules that stock blocks do not break, on 217 of 1,085 windows; LVS 189 shorts, opens, ports and wells pass; antennas none (the kit has no rules) | sign-off, route_first_pass |
-| Static IR drop per rail | at most 2% | 8.605% VDD, 8.562% VSS routed; 1.301% and 1.233% with the grid of `0cf6c89` on the first layout with its grid rebuilt | sign-off, route_first_pass; pdn_staging, `0cf6c89` |
+| Router violations | 0 | current RTL: 166 after the router's pass 3, 137 in sign-off's check with 13 shorts; first layout: 3,942 by sign-off's check after two passes (capped), with 336 shorts; fixed RTL with the M2 reserve: 26,714 after pass 0, against 31,654 before | sign-off, route_v6, `dfc28cc`; sign-off, route_first_pass; route_v3 |
+| DRC, LVS, antennas | clean | current RTL: DRC 20 markers in 3 rules (M6 at the notch-edge ports, M4 once), LVS 10 shorts; first layout: DRC 148 markers in 10 rules that stock blocks do not break, on 217 of 1,085 windows; LVS 189 shorts, opens, ports and wells pass; antennas none (the kit has no rules) | sign-off, route_v6, `dfc28cc`; sign-off, route_first_pass |
+| Static IR drop per rail | at most 2% | current RTL routed: 1.306% VDD, 1.265% VSS (passes); first layout: 8.605% VDD, 8.562% VSS routed; 1.301% and 1.233% with the grid of `0cf6c89` on the first layout with its grid rebuilt | sign-off, route_v6, `dfc28cc`; sign-off, route_first_pass; pdn_staging, `0cf6c89` |
 | Power | | 201.2 mW on the workload at TT, 165.5 mW of it in the macros | sign-off, route_first_pass |
 | Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 pass the shift simulation on the final netlist | `make final-checks`, route_first_pass |
 | Control outputs after reset | never unknown | 6 of 6 known on the RTL and the final netlist | `make final-checks`, route_first_pass |
@@ -126,7 +136,7 @@ the long stamp-wrap run passes (`scripts/run_bench.sh --long`).
 | `make bench` | The eleven testbench runs on the RTL (`scripts/run_bench.sh`; `--long` adds the stamp-wrap run) |
 | `make model` | The two Murphi protocol models and their seeded faults (outside CI) |
 | `make place` | Synthesis, scan, floorplan, power grid and placement into build/larimar_umh/ (`CONTEXTS=N` and `FLOW_THREADS=N` may be given) |
-| `make cts`, `make route`, `make finish` | Clock tree, routing, and the finished layout with its GDS after the ECO (runs/cts_balance.rst, runs/route_full.rst) |
+| `make cts`, `make route`, `make finish` | Clock tree, routing, and the finished layout with its GDS after the ECO, or from the routed layout with `FINISH_FROM=7_route` (runs/cts_balance.rst, runs/route_full.rst, runs/route_v6.rst) |
 | `make global-route` | The routing stage up to its global route checkpoint, to judge a change before detailed routing |
 | `make detail-route` | Detailed routing alone from the global route checkpoint; `ROUTE_END_ITER=N` caps the router's passes |
 | `make eco` | Timing ECO on the routed layout on extracted wires, which `make finish` now follows (tried up to its global route, runs/eco_first.rst) |
