@@ -94,3 +94,13 @@ Its placement gave the same figures as the local run of the same flow in
 the L, SLVT 1.3%, spares 2.86%. The
 function checks caught 29 of 30 mutants and 20 of 20 in control logic. The
 commits after ``57801c4`` touch only the ECO script, records and the README.
+
+Clone of ``1d16664``
+--------------------
+
+A clean clone of ``1d16664`` with the test command run as CI runs it
+(``env -u HOME CI=true bash .ci/run``), held to four cores and 12 GB beside
+the detailed routing of ``runs/route_v6.rst``, passed all 7 checks in
+1,487 s. The commits after it change the ECO's procedures, records, the
+README and the pending list; on the last of them sign-off's lock, design
+and early checks were run again and passed as in CI.
