@@ -510,6 +510,14 @@ carries the reset across the die. In ``test_mode`` the
 logic reset follows ``rst_n`` directly, so the tester controls it during
 capture.
 
+Both resets are asynchronous inputs, bounded in ``func`` by one core period
+(943 ps, ``set_max_delay -ignore_clock_latency`` in the ports SDC) with hold
+unchecked. The ``shift`` SDC reads the same ports SDC and then bounds them by
+one shift period (10 ns), since in shift the tester drives them on the shift
+clock and, through the bypass, ``rst_n`` reaches every reset pin directly. On
+the routed layout of RTL ``1d8f9ff`` the 943 ps bound left ``shift`` setup at
+-660 ps on 3,722 endpoints.
+
 Sizes and budgets
 -----------------
 
@@ -1083,6 +1091,18 @@ Three local additions are placed from the macro boxes:
 * M8 runs at half the pitch of M9, so that no M7 strap climbs more than
   5.4 um to reach it.
 
+The core straps stop where the notch's obstruction starts, which is where
+the notch pins lie. On the routed layout of RTL ``1d8f9ff``
+(``runs/route_v6.rst``) 51 of the router's 166 markers and sign-off's M6
+spacing markers were where ``match_message_data`` pins on M6 met the ends of
+the M6 pairs, and one such pin was shorted to VDD. After ``pdngen`` the stage
+therefore moves every signal port on a strap's layer that lies within
+0.15 um of a supply shape along its edge, one track at a time, to the nearest
+track that keeps 0.15 um from the grid and one track pitch from the other
+ports on its layer, and fails if any port is still within 0.15 um. On the
+current floorplan this moves 37 ``match_message_`` pins on M6, by at most a
+few tracks.
+
 The supply grid then takes 11.9% of the M5 tracks, 15.8% of M6 and 8.7% of
 M7 in the core. The stage fails when a supply pin has no net, when the gap is
 too narrow for its pair or when ``check_power_grid`` finds an unconnected
@@ -1154,6 +1174,17 @@ are still early gets them at its input, one buffer for each 27 ps below the
 80th percentile of the register latencies. This took the register skew from
 202 ps to 119 ps at SS and from 151 ps to 88 ps at FF, for 418 buffers, and
 to 91 ps and 65 ps on the tracked floorplan, for 508.
+
+The port budgets count from the mean register latency, and every register on
+a port path must be clocked within 5% of the period (47.15 ps) of it. On the
+routed layout of RTL ``1d8f9ff`` 76 of 2,774 port registers were up to
+57.3 ps late, because balancing to the 80th percentile also delays groups
+that hold port registers. A group with port registers is therefore delayed
+by no more buffers than keep its latest port register within 20 ps of the
+target, and after balancing every port register more than 35 ps after the
+mean at SS takes its clock from the input of the buffer above it, and so on
+up its branch until it is at most 30 ps late (``bring_port_registers_forward``
+in ``flow/clock_balance.tcl``). The walk stops at a clock gate.
 
 The 30 macro clock pins are taken off ``clk`` before the tree is built and
 are given their own drivers afterwards. A macro clock pin loads 25 fF, as

@@ -89,22 +89,45 @@ proc delay_pin {inst_name pin_name count master_name} {
 # Each group is the set of registers below one driver (a clock gate or a
 # leaf buffer). Only whole buffer steps are added, so a group ends within
 # half a step of the target, and late groups are left as they are.
-proc balance_groups {clock corner drivers step target_fraction master_name label} {
+#
+# A group that holds port registers (the instance names in the dict ports)
+# is delayed by no more steps than keep its latest port register at most
+# port_margin ps after the target, since the port budgets count from the
+# mean and the clocks check bounds those registers' distance from it.
+proc balance_groups {clock corner drivers step target_fraction master_name label {ports {}} {port_margin 0.0}} {
     set latencies [register_latencies $clock $corner]
     set groups {}
     foreach driver $drivers {
         set members [registers_below $driver $latencies]
         if {[llength $members]} {
-            lappend groups [list $driver [mean_of [lmap pin $members {dict get $latencies $pin}]] [llength $members]]
+            set latest ""
+            foreach pin $members {
+                set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+                if {[dict exists $ports $inst_name]} {
+                    set latency [dict get $latencies $pin]
+                    if {$latest eq "" || $latency > $latest} {
+                        set latest $latency
+                    }
+                }
+            }
+            lappend groups [list $driver [mean_of [lmap pin $members {dict get $latencies $pin}]] [llength $members] $latest]
         }
     }
     set times [lsort -real [dict values $latencies]]
     set target [lindex $times [expr {int($target_fraction * ([llength $times] - 1))}]]
     set added 0
     set moved 0
+    set held 0
     foreach group $groups {
-        lassign $group driver mean size
+        lassign $group driver mean size latest
         set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
+        if {$latest ne "" && $count > 0} {
+            set allowed [expr {max(0, int(floor(($target + $port_margin - $latest) / $step)))}]
+            if {$allowed < $count} {
+                set count $allowed
+                incr held
+            }
+        }
         if {$count > 0} {
             set master [[[[ord::get_db_block] findInst $driver] getMaster] getName]
             set pin [expr {[string match ICG* $master] ? "CLK" : "A"}]
@@ -113,7 +136,7 @@ proc balance_groups {clock corner drivers step target_fraction master_name label
             incr moved
         }
     }
-    puts [format "CTS %s: target %.1f ps, %d of %d groups delayed by %d buffers" $label $target $moved [llength $groups] $added]
+    puts [format "CTS %s: target %.1f ps, %d of %d groups delayed by %d buffers, %d held back for port registers" $label $target $moved [llength $groups] $added $held]
     return $added
 }
 

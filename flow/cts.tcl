@@ -129,18 +129,42 @@ foreach inst [$block getInsts] {
         lappend gates [$inst getName]
     }
 }
-balance_groups clk slow $gates $balance_step 0.8 BUFx12_ASAP7_75t_L "clock gates"
+# Groups with port registers keep their latest one within 20 ps of the
+# target (see balance_groups).
+set balance_ports [dict create]
+foreach name [port_registers] {
+    dict set balance_ports $name 1
+}
+figure "port registers" [dict size $balance_ports]
+balance_groups clk slow $gates $balance_step 0.8 BUFx12_ASAP7_75t_L "clock gates" $balance_ports 20.0
 detailed_placement
 estimate_parasitics -placement
 set leaves [dict create]
 foreach pin_name [dict keys [register_latencies clk slow]] {
     dict set leaves [clock_driver $pin_name] 1
 }
-balance_groups clk slow [dict keys $leaves] $balance_step 0.8 BUFx12_ASAP7_75t_L "leaf buffers"
+balance_groups clk slow [dict keys $leaves] $balance_step 0.8 BUFx12_ASAP7_75t_L "leaf buffers" $balance_ports 20.0
 detailed_placement
 estimate_parasitics -placement
 
 figure "clock balance buffers" $balance_buffers
+
+# Bring late port registers up the tree
+# The port budgets count from the mean register arrival, and sign-off's
+# clocks check holds every register on a port path within 5% of the period
+# (47.15 ps) of it. Balancing to the 80th percentile leaves the late tail of
+# the tree where it was, and on the routed layout of 1d8f9ff 76 port
+# registers lay up to 57.3 ps after the mean. Each port register more than
+# 35 ps after the mean at SS takes its clock from further up its branch, so
+# that the routed wires keep 12 ps inside the band.
+set port_band 47.15
+lassign [port_register_spread clk slow $port_band] ports over worst worst_pin
+puts [format "CTS port registers before: %d, %d over %.2f ps, worst %s %.1f ps" $ports $over $port_band $worst_pin $worst]
+bring_port_registers_forward clk slow 35.0 30.0
+estimate_parasitics -placement
+lassign [port_register_spread clk slow $port_band] ports over worst worst_pin
+puts [format "CTS port registers after: %d, %d over %.2f ps, worst %s %.1f ps" $ports $over $port_band $worst_pin $worst]
+figure "port registers over the band" $over
 
 # Give every macro its own BUFx12, fed early from the ungated tree
 # A macro clock pin loads 25 fF, as much as 50 flops, so the macros cannot

@@ -128,6 +128,136 @@ for {set index 1} {$index < [llength $staging_boxes]} {incr index} {
 
 pdngen
 
+# Move ports off the grid's shapes
+# The straps stop where the notch's obstruction starts, which is where the
+# ports on the notch's inner edges lie. A port on a strap's layer within
+# pin_clearance of a strap is shorted to it or too close for the router to
+# reach, so it moves along its edge, one track at a time and alternately to
+# either side, to the nearest track that keeps that clearance from the grid
+# and one track's pitch from the other ports on its layer.
+set pin_clearance 0.15
+proc overlaps {a b gap} {
+    expr {[lindex $a 0] - $gap < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] + $gap &&
+          [lindex $a 1] - $gap < [lindex $b 3] && [lindex $b 1] < [lindex $a 3] + $gap}
+}
+set grid_shapes [dict create]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                continue
+            }
+            dict lappend grid_shapes [[$sbox getTechLayer] getName] \
+                [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+    }
+}
+set port_shapes [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict lappend port_shapes [[$box getTechLayer] getName] \
+                [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set clearance_dbu [expr {round($pin_clearance * $dbu)}]
+set moved_ports 0
+dict for {layer_name ports} $port_shapes {
+    if {![dict exists $grid_shapes $layer_name]} {
+        continue
+    }
+    set straps [dict get $grid_shapes $layer_name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set tracks [$block findTrackGrid $layer]
+    set taken [lmap port $ports {lrange $port 1 4}]
+    foreach port $ports {
+        lassign $port name x0 y0 x1 y1
+        set box [list $x0 $y0 $x1 $y1]
+        set blocked 0
+        foreach strap $straps {
+            if {[overlaps $box $strap $clearance_dbu]} {
+                set blocked 1
+                break
+            }
+        }
+        if {!$blocked} {
+            continue
+        }
+        # A port wider than tall lies on a west or east edge and moves in y
+        if {$x1 - $x0 > $y1 - $y0} {
+            set pitch [expr {[lindex [$tracks getGridY] 1] - [lindex [$tracks getGridY] 0]}]
+            set shift {0 1}
+        } else {
+            set pitch [expr {[lindex [$tracks getGridX] 1] - [lindex [$tracks getGridX] 0]}]
+            set shift {1 0}
+        }
+        set found ""
+        for {set step 1} {$step <= 60 && $found eq ""} {incr step} {
+            foreach sign {1 -1} {
+                set dx [expr {$sign * $step * $pitch * [lindex $shift 0]}]
+                set dy [expr {$sign * $step * $pitch * [lindex $shift 1]}]
+                set trial [list [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
+                set free 1
+                foreach strap $straps {
+                    if {[overlaps $trial $strap $clearance_dbu]} {
+                        set free 0
+                        break
+                    }
+                }
+                foreach other $taken {
+                    if {$free && $other ne $box && [overlaps $trial $other $pitch]} {
+                        set free 0
+                    }
+                }
+                if {$free} {
+                    set found $trial
+                    break
+                }
+            }
+        }
+        if {$found eq ""} {
+            fail "port $name on $layer_name has no free track within 60 tracks of the grid"
+        }
+        set index [lsearch -exact $taken $box]
+        set taken [lreplace $taken $index $index $found]
+        lassign $found nx0 ny0 nx1 ny1
+        place_pin -pin_name $name -layer $layer_name \
+            -location [list [expr {($nx0 + $nx1) / 2.0 / $dbu}] [expr {($ny0 + $ny1) / 2.0 / $dbu}]] \
+            -pin_size [list [expr {($nx1 - $nx0) / double($dbu)}] [expr {($ny1 - $ny0) / double($dbu)}]]
+        incr moved_ports
+    }
+}
+# Every port must now keep its clearance
+set crowded 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer_name [[$box getTechLayer] getName]
+            if {![dict exists $grid_shapes $layer_name]} {
+                continue
+            }
+            foreach strap [dict get $grid_shapes $layer_name] {
+                if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $strap $clearance_dbu]} {
+                    puts "  [$bterm getName] on $layer_name lies within $pin_clearance um of the grid"
+                    incr crowded
+                    break
+                }
+            }
+        }
+    }
+}
+if {$crowded} {
+    fail "$crowded ports lie within $pin_clearance um of the grid"
+}
+puts "PDN moved $moved_ports ports off the grid's shapes, none left within $pin_clearance um"
+
 # Check that every supply pin is connected and every net reaches its pins
 set loose 0
 foreach inst [$block getInsts] {
