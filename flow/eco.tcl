@@ -102,6 +102,13 @@ repair_timing -setup -repair_tns 10 -phases LEGACY -skip_buffer_removal -skip_bu
 # Setup repair leaves a driver over the limit where timing is met. Each is
 # swapped for the next larger drive of the same function and threshold.
 figure "drivers upsized for their load" [upsize_overloaded_drivers]
+# Upsize the drivers whose loads are over the slew limit, twice, since a
+# larger driver loads the net before it.
+for {set round 1} {$round <= 2} {incr round} {
+    lassign [upsize_slow_drivers] upsized left
+    figure "drivers upsized for slew, round $round" $upsized
+    figure "slew drivers left, round $round" $left
+}
 
 # Legalize the new and resized cells
 # A resized cell keeps its lock, and a locked cell that grew overlaps its

@@ -61,6 +61,32 @@ figure "TNS hold fast at global route (ps)" [format %.0f [total_negative_slack m
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_hold_paths.txt
 
+# Repair hold on the global routes
+# The tree stage repairs hold on placed estimates. On the global routes of
+# the tree of a01aefa the macros' write data missed hold by up to 40.5 ps at
+# FF (TNS -14.6 ns), because the routes of the macros' clock nets are longer
+# than their estimates. The new buffers are placed, and their nets routed
+# incrementally, before detailed routing.
+global_route -start_incremental
+set cells_before [count_cells]
+free_hold_cells
+repair_timing -hold -hold_margin 5
+set_repair_cells
+detailed_placement
+check_placement -verbose
+if {[catch {global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt} message]} {
+    write_db $build/7_1_groute_failed.odb
+    fail "incremental global routing after hold repair left overflow: $message"
+}
+figure "hold buffers at global route" [expr {[count_cells] - $cells_before}]
+estimate_parasitics -global_routing
+figure "WNS setup slow after hold repair (ps)" [format %.1f [worst_slack max slow]]
+figure "TNS setup slow after hold repair (ps)" [format %.0f [total_negative_slack max slow]]
+figure "WNS hold fast after hold repair (ps)" [format %.1f [worst_slack min fast]]
+figure "TNS hold fast after hold repair (ps)" [format %.0f [total_negative_slack min fast]]
+figure "WNS hold slow after hold repair (ps)" [format %.1f [worst_slack min slow]]
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_hold_repaired_paths.txt
+
 # Repair antennas
 # The ASAP7 technology LEF states no antenna rules, so this finds nothing
 # today. It stays in place for a kit that does.
