@@ -111,3 +111,77 @@ proc upsize_slow_drivers {} {
     }
     return [list $upsized $left]
 }
+
+# Move clock buffers that lie far from their loads to the loads' centre
+# The tree builder can leave a leaf buffer beside its clock gate while its
+# registers lie 50 um away, and the clock pins at the far end of such a net
+# then see a slow slew (114.5 ps at TT on the routed layout of 1d8f9ff,
+# against 60 ps). A clock buffer that drives registers alone and whose
+# farthest load lies more than limit um away (Manhattan) is moved to the
+# centre of its loads' box and unlocked for legalization, and its input and
+# output nets go into the global dict eco_nets for the router. Returns the
+# number moved.
+proc centre_of {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc centre_far_clock_buffers {limit} {
+    global eco_nets
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] == 0} {
+            continue
+        }
+        # Leaf nets only: every load a register, so that no branch of the
+        # tree or macro clock buffer moves
+        set leaf 1
+        foreach iterm $loads {
+            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
+        lassign [centre_of [$driver getBBox]] dx dy
+        set far 0
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [centre_of [[$iterm getInst] getBBox]] x y
+            lappend xs $x
+            lappend ys $y
+            set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+        }
+        if {$far <= $limit * $dbu} {
+            continue
+        }
+        set cx [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+        set cy [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        set box [$driver getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        $driver setPlacementStatus PLACED
+        $driver setLocation [expr {$cx - $width / 2}] [expr {$cy - $height / 2}]
+        dict set eco_nets [$net getName] 1
+        dict set eco_nets [[[$driver findITerm A] getNet] getName] 1
+        puts [format "ECO moved %s from %.1f um to the centre of its %d loads (%.1f, %.1f)" \
+            [$driver getName] [expr {$far / double($dbu)}] [llength $loads] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+        incr moved
+    }
+    return $moved
+}
