@@ -1181,10 +1181,13 @@ routed layout of RTL ``1d8f9ff`` 76 of 2,774 port registers were up to
 57.3 ps late, because balancing to the 80th percentile also delays groups
 that hold port registers. A group with port registers is therefore delayed
 by no more buffers than keep its latest port register within 20 ps of the
-target, and after balancing every port register more than 35 ps after the
-mean at SS takes its clock from the input of the buffer above it, and so on
-up its branch until it is at most 30 ps late (``bring_port_registers_forward``
-in ``flow/clock_balance.tcl``). The walk stops at a clock gate.
+target. A second step that moved every port register more than 35 ps after
+the mean at SS up its branch until it was at most 30 ps late
+(``bring_port_registers_forward`` in ``flow/clock_balance.tcl``) was tried on
+the tree of flow ``a01aefa``: it moved 63 registers, made the tree stage
+38 minutes longer, and the worst port register went from 38.3 ps to 41.6 ps
+on estimated wires, since the moved registers load the nets above them. The
+stage no longer calls it; it reports the spread only.
 
 The 30 macro clock pins are taken off ``clk`` before the tree is built and
 are given their own drivers afterwards. A macro clock pin loads 25 fF, as

@@ -149,21 +149,19 @@ estimate_parasitics -placement
 
 figure "clock balance buffers" $balance_buffers
 
-# Bring late port registers up the tree
+# Port registers against the clock band
 # The port budgets count from the mean register arrival, and sign-off's
 # clocks check holds every register on a port path within 5% of the period
-# (47.15 ps) of it. Balancing to the 80th percentile leaves the late tail of
-# the tree where it was, and on the routed layout of 1d8f9ff 76 port
-# registers lay up to 57.3 ps after the mean. Each port register more than
-# 35 ps after the mean at SS takes its clock from further up its branch, so
-# that the routed wires keep 12 ps inside the band.
+# (47.15 ps) of it. The balancing above keeps groups with port registers
+# within 20 ps of the target. Moving the late port registers up their
+# branch (bring_port_registers_forward in flow/clock_balance.tcl, 35 ps
+# after the mean, 63 registers moved) was tried on the tree of a01aefa: it
+# made this stage 38 minutes longer and the worst port register went from
+# 38.3 to 41.6 ps on estimated wires, so it is not run. The spread is
+# reported for the record.
 set port_band 47.15
 lassign [port_register_spread clk slow $port_band] ports over worst worst_pin
-puts [format "CTS port registers before: %d, %d over %.2f ps, worst %s %.1f ps" $ports $over $port_band $worst_pin $worst]
-bring_port_registers_forward clk slow 35.0 30.0
-estimate_parasitics -placement
-lassign [port_register_spread clk slow $port_band] ports over worst worst_pin
-puts [format "CTS port registers after: %d, %d over %.2f ps, worst %s %.1f ps" $ports $over $port_band $worst_pin $worst]
+puts [format "CTS port registers: %d, %d over %.2f ps, worst %s %.1f ps" $ports $over $port_band $worst_pin $worst]
 figure "port registers over the band" $over
 
 # Give every macro its own BUFx12, fed early from the ungated tree
