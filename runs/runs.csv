@@ -33,3 +33,5 @@ place_v6,57801c4,place (RTL 1d8f9ff with the grid of fff8f32),1.0,0,,,,10496,660
 cts_v6,57801c4,cts (RTL 1d8f9ff with the grid of fff8f32),-18.4,-128,2.5,,,,73939
 groute_v6,df4b2c8,global route (detailed route not run),-73.7,-6252,-59.6,0,not run,,75316
 route_v6,dfc28cc,detailed route (passes 0 to 3) and finish without ECO; whole sign-off,-660 (shift; func -30.7),-1101 (func),-45.1,0,137 router markers and 20 deck markers,12176,75316
+cts_v7,a01aefa,cts (RTL 1d8f9ff; port registers moved up the tree),-0.8,-1,1.9,,,,74171
+groute_v7,44e92ea,global route with hold repair; detailed route cut off by a machine shutdown,-75.1,-6725,-5.3,0,not finished,,75556
