@@ -20,7 +20,7 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.inputs $(BUILD_DIR)/place.odb | $(SS_
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_cts.log flow/cts.tcl
 
 route: $(BUILD_DIR)/7_route.odb
-$(BUILD_DIR)/7_route.inputs: flow/route.tcl flow/detail_route.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
+$(BUILD_DIR)/7_route.inputs: flow/route.tcl flow/detail_route.tcl flow/eco_procs.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
 	$(record_inputs)
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.inputs $(BUILD_DIR)/6_cts.odb | $(SS_LIBS) $(FF_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_route.log flow/route.tcl

@@ -61,6 +61,33 @@ figure "TNS hold fast at global route (ps)" [format %.0f [total_negative_slack m
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_hold_paths.txt
 
+# Move far leaf clock buffers and upsize slow drivers on the global routes
+# Both were ECO steps on the routed layout. In trials, moving the 27 leaf
+# clock buffers whose farthest register lay over 30 um away took the worst
+# clock-pin slew at SS from 108.2 ps to 57.8 ps (tree of a01aefa, placed
+# estimates), and upsizing the drivers of loads over the slew limit took
+# the pins over it at SS from 584 to 92 (global routes of a01aefa, 46
+# drivers). Done here, both are in the layout that the detailed router
+# routes. The moved and resized cells are legalized and their nets routed
+# again incrementally.
+source flow/eco_procs.tcl
+set eco_nets [dict create]
+global_route -start_incremental
+figure "leaf clock buffers moved to their registers" [centre_far_clock_buffers 30.0]
+for {set round 1} {$round <= 2} {incr round} {
+    lassign [upsize_slow_drivers] upsized left
+    figure "drivers upsized for slew, round $round" $upsized
+    figure "slew drivers left, round $round" $left
+}
+detailed_placement
+check_placement -verbose
+if {[catch {global_route -end_incremental -congestion_report_file $build/reports/congestion_moves.rpt} message]} {
+    write_db $build/7_1_groute_failed.odb
+    fail "incremental global routing after the buffer moves left overflow: $message"
+}
+estimate_parasitics -global_routing
+figure "WNS setup slow after the moves (ps)" [format %.1f [worst_slack max slow]]
+
 # Repair hold on the global routes
 # The tree stage repairs hold on placed estimates. On the global routes of
 # the tree of a01aefa the macros' write data missed hold by up to 40.5 ps at
