@@ -32,6 +32,21 @@ detailed_placement
 check_placement -verbose
 figure "cells after the test trunk repair" [count_cells]
 
+# Move far leaf clock buffers to their registers
+# Leaf buffers of split clock gates can lie up to 80 um from their
+# registers. In a trial on the tree of a01aefa, moving the 27 whose farthest
+# register lay over 30 um away took the worst clock-pin slew at SS from
+# 108.2 ps to 57.8 ps on placed estimates, and the pins over 85 ps from 15
+# to none. This is done before global routing: moved within an incremental
+# global routing session, the buffers stopped the hold repair that followed
+# with EST-0104 (inconsistent parasitics state).
+source flow/eco_procs.tcl
+set eco_nets [dict create]
+figure "leaf clock buffers moved to their registers" [centre_far_clock_buffers 30.0]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # Route signals on M2 to M7 and clocks on M4 to M7
 # M1 carries only the cell pins and the rails.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -61,44 +76,28 @@ figure "TNS hold fast at global route (ps)" [format %.0f [total_negative_slack m
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_hold_paths.txt
 
-# Move far leaf clock buffers and upsize slow drivers on the global routes
-# Both were ECO steps on the routed layout. In trials, moving the 27 leaf
-# clock buffers whose farthest register lay over 30 um away took the worst
-# clock-pin slew at SS from 108.2 ps to 57.8 ps (tree of a01aefa, placed
-# estimates), and upsizing the drivers of loads over the slew limit took
-# the pins over it at SS from 584 to 92 (global routes of a01aefa, 46
-# drivers). Done here, both are in the layout that the detailed router
-# routes. The moved and resized cells are legalized and their nets routed
-# again incrementally.
-source flow/eco_procs.tcl
-set eco_nets [dict create]
-global_route -start_incremental
-figure "leaf clock buffers moved to their registers" [centre_far_clock_buffers 30.0]
-for {set round 1} {$round <= 2} {incr round} {
-    lassign [upsize_slow_drivers] upsized left
-    figure "drivers upsized for slew, round $round" $upsized
-    figure "slew drivers left, round $round" $left
-}
-detailed_placement
-check_placement -verbose
-if {[catch {global_route -end_incremental -congestion_report_file $build/reports/congestion_moves.rpt} message]} {
-    write_db $build/7_1_groute_failed.odb
-    fail "incremental global routing after the buffer moves left overflow: $message"
-}
-estimate_parasitics -global_routing
-figure "WNS setup slow after the moves (ps)" [format %.1f [worst_slack max slow]]
-
-# Repair hold on the global routes
+# Repair hold and upsize slow drivers on the global routes
 # The tree stage repairs hold on placed estimates. On the global routes of
 # the tree of a01aefa the macros' write data missed hold by up to 40.5 ps at
 # FF (TNS -14.6 ns), because the routes of the macros' clock nets are longer
-# than their estimates. The new buffers are placed, and their nets routed
-# incrementally, before detailed routing.
+# than their estimates.
+# Upsizing the drivers of loads over the slew limit was an ECO step on the
+# routed layout; in a trial on the global routes of a01aefa it took the pins
+# over the limit at SS from 584 to 92 (46 drivers). Done here, it is in the
+# layout that the detailed router routes. It follows the hold repair, whose
+# margin of 5 ps covers the few picoseconds a larger driver takes off.
+# The new and resized cells are legalized and their nets routed again
+# before detailed routing.
 global_route -start_incremental
 set cells_before [count_cells]
 free_hold_cells
 repair_timing -hold -hold_margin 5
 set_repair_cells
+for {set round 1} {$round <= 2} {incr round} {
+    lassign [upsize_slow_drivers] upsized left
+    figure "drivers upsized for slew, round $round" $upsized
+    figure "slew drivers left, round $round" $left
+}
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt} message]} {
