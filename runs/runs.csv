@@ -35,3 +35,6 @@ groute_v6,df4b2c8,global route (detailed route not run),-73.7,-6252,-59.6,0,not 
 route_v6,dfc28cc,detailed route (passes 0 to 3) and finish without ECO; whole sign-off,-660 (shift; func -30.7),-1101 (func),-45.1,0,137 router markers and 20 deck markers,12176,75316
 cts_v7,a01aefa,cts (RTL 1d8f9ff; port registers moved up the tree),-0.8,-1,1.9,,,,74171
 groute_v7,44e92ea,global route with hold repair; detailed route cut off by a machine shutdown,-75.1,-6725,-5.3,0,not finished,,75556
+cts_v8,7efc200,cts (RTL 1d8f9ff; no port-register move),-0.8,-1,1.9,,,,74165
+groute_v8,5cce18f,global route with clock buffers moved before it and hold repair and slew upsizing on it,-61.8,-4262,3.3,0,,,
+eco_v8_crashed,5cce18f,ECO on the routed layout: repair done (124 hold buffers; 353 resized) but its detailed route crashed (checkConnectivity; segfault),-52.4 (before),-2574 (before),-10.9 (before),0,crashed,,
