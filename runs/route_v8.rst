@@ -147,3 +147,96 @@ streamed ``final.gds`` in 0.4 minutes. The layout and its metal share per
 .. image:: route_v8.png
 
 .. image:: route_v8_density.png
+
+Sign-off
+--------
+
+``signoff run signoff/larimar_umh.toml --record -j 12 --out
+build/signoff/v8`` ran in 31 minutes and recorded its figures in
+``runs/signoff.csv``; its verdict and item lines are in
+``runs/signoff_v8.txt``::
+
+    SIGNOFF FAIL larimar_umh (not signed off): 22 passed; failed: drc, lvs,
+    clocks; open: routing, slack, electrical
+
+drc, lvs and clocks failed only because their pending rows no longer had
+anything under them; the rows are removed. Against the run of
+``runs/route_v6.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``runs/route_v6.rst``
+     - This run
+   * - slack: setup at SS, ``func``
+     - -30.7 ps (113 endpoints)
+     - -39.3 ps (47 endpoints, TNS -0.40 ns), from
+       ``u_merge.transport_context[2]`` through a fan-out of 14 to 23 to
+       ``u_merge.context_in_flight[4][2]``; outputs -33.6 ps (54 of 805,
+       TNS -0.79 ns) from ``u_merge.read_pointer[0]`` to
+       ``host_write_data[41]``
+   * - slack: setup at TT and FF, ``func``
+     - 
+     - +83.6 ps and +122.9 ps; outputs +24.9 ps and +51.3 ps
+   * - slack: hold, ``func``
+     - -16.6 / -35.9 / -45.1 ps at SS / TT / FF
+     - +4.5 / -1.4 / -10.9 ps (1 endpoint at TT, a scan input fed by a
+       spare flop; 61 at FF, TNS -0.25 ns, prefix macro write data)
+   * - slack: ``shift``
+     - setup -660 ps from ``rst_n`` (3,722 endpoints)
+     - setup +770.9 ps at SS; hold as in ``func``
+   * - routing
+     - 137 markers, 13 shorts
+     - one marker (Corner_Spacing on M4, ``net6053`` and
+       ``scan_enable_leaf_42`` at (211.653, 240.756) um), no short, no open
+   * - lvs
+     - 10 shorts
+     - passes: no short, no open of 79,072 nets, every port labelled
+   * - drc
+     - 20 judged markers in 3 rules
+     - passes: none judged on 217 of 1,085 windows (114,375 in the 19 rules
+       that stock blocks break too)
+   * - clocks
+     - 76 port registers over 47.15 ps (worst 57.3 ps); clock-pin slew
+       114.5 ps at TT
+     - passes: worst port register 41.6 ps at SS, 0 of 2,773 over;
+       clock-pin slew 52.6 ps at TT
+   * - electrical: slew
+     - 457 / 11 / 5 pins at SS / TT / FF
+     - 170 / 60 / 88 (worst 391.6 ps at SS, 432.0 ps at FF)
+   * - ir
+     - 1.306% VDD, 1.265% VSS
+     - 1.307% VDD, 1.266% VSS (estimates: typical macro views)
+   * - power at TT on the workload
+     - 198.95 mW
+     - 198.94 mW, 165.6 mW of it in the macros (estimate)
+   * - gatesim, equiv, rtl, mutants, coverage
+     - pass
+     - pass
+
+Slack, power and IR figures rest on the macros' typical-only views and are
+estimates.
+
+``make final-checks FINISH_FROM=7_route`` passed: utilization 53.3% of the
+L, SLVT 2.3% of 75,720 cells, spares 2.52% of the cell area with the worst
+reach 20.1 um, 17 of 17 scan chains shift on ``final.v``, and no control
+output unknown after reset on the RTL or the final netlist. Its clock
+figures on OpenRCX wires: clk mean insertion 506.7 / 314.3 ps and skew
+141.7 / 111.5 ps at SS / FF (sign-off's skew at SS is the same 141.7 ps),
+and the macros clocked 35.8 / 12.7 ps ahead of the mean register. 12.7 ps
+at FF is under the plan's 15 to 25 ps, which fits the hold misses on the
+prefix macros' write data.
+
+What is open
+------------
+
+- The ECO's detailed routing, which holds its hold and setup repair; the
+  metal-only recipe with guides kept is next.
+- ``u_merge.read_pointer[0]`` drives a quarter of ``host_write_data``
+  (158 loads) through one buffer: its outputs miss setup at SS, and that
+  buffer's net holds 58 of the 170 slew misses at SS, more than any other
+  (the next four hold 15 to 18 each). More copies of the pointer, each
+  with its group of outputs, are an RTL change that this report gives the
+  reason for.
+- The single router marker on M4 needs a reroute of its two nets.
