@@ -14,12 +14,15 @@ design itself. The M rows came from the protocol models and the testbench,
 the T rows from the response path's latency and rate figures, and the P rows
 from the clock tree and routing runs. Each was fixed, or accepted and
 specified, as its row says. P1, P3 and P4 are fixed in the RTL and P2 in the
-flow. On the routed layout of RTL ``1d8f9ff`` (``runs/route_v6.rst``, whole
-sign-off run) neither the host ready of P1 nor the bank select of P3
-appears among the 15 paths of sign-off's ``func`` report at SS, whose worst
-is the ``event_ready`` budget (-30.7 ps); in ``shift`` the reset from
-``rst_n`` through the test-mode bypass misses the 943 ps bound by 660 ps,
-which P4 did not address and which stays open.
+flow. On the routed layout of RTL ``1d8f9ff`` with the flow of ``5cce18f``
+(``runs/route_v8.rst``, whole sign-off run) neither the host ready of P1 nor
+the bank select of P3 appears among the 15 paths of sign-off's ``func``
+report at SS, whose worst are the merge unit's context counters (-39.3 ps)
+and the host data outputs from ``u_merge.read_pointer[0]`` (-33.6 ps). The
+reset from ``rst_n`` through the test-mode bypass, which P4 did not
+address, missed the 943 ps bound in ``shift`` by 660 ps on the layout of
+``runs/route_v6.rst``; the ``shift`` SDC now bounds the resets by the shift
+period (``a01aefa``), and ``shift`` setup passes with +770.9 ps.
 
 The last column names the testbench run (``test=NAME`` of
 ``scripts/run_bench.sh``), the Murphi models (``make model``) or the flow run

@@ -515,8 +515,9 @@ Both resets are asynchronous inputs, bounded in ``func`` by one core period
 unchecked. The ``shift`` SDC reads the same ports SDC and then bounds them by
 one shift period (10 ns), since in shift the tester drives them on the shift
 clock and, through the bypass, ``rst_n`` reaches every reset pin directly. On
-the routed layout of RTL ``1d8f9ff`` the 943 ps bound left ``shift`` setup at
--660 ps on 3,722 endpoints.
+the routed layout of RTL ``1d8f9ff`` the 943 ps bound had left ``shift``
+setup at -660 ps on 3,722 endpoints (``runs/route_v6.rst``); with the shift
+period as the bound it passes (+770.9 ps at SS, ``runs/route_v8.rst``).
 
 Sizes and budgets
 -----------------
