@@ -135,10 +135,16 @@ of every wired net cleared (``1d16664``), guide processing reported
 10,695 "pin not visited" errors on the rerouted nets, among them the leaf
 clock nets of the moved buffers, and the router stopped with
 "checkConnectivity break" on 7,274 nets and a segmentation fault 35 minutes
-into the stage, at 43 GB. No ``8_eco.odb`` was written. The recipe that the
-kit's notes give for a metal-only change (wires destroyed on the touched
-nets inside an incremental global routing session, guides kept) is the
-next thing to try.
+into the stage, at 43 GB. No ``8_eco.odb`` was written. A second trial ran the edits inside an incremental global
+routing session opened after the read, with the guides kept and the
+changed nets' wires destroyed (``runs/eco_incremental_trial.diff``, against
+``flow/eco.tcl`` of ``5cce18f``). Its repair and incremental global route
+ran without error and gave the same edits (124 buffers added, 350 cells
+resized, 999 nets), and guide processing reported no error; but the
+detailed router's first pass worked over the whole die, with 959,626
+markers at 20% and 1,224,363 at 30% after 6 minutes at 40 GB, so it was
+stopped. Neither form routes the ECO yet, and ``flow/eco.tcl`` stays as it
+was.
 
 ``make finish FINISH_FROM=7_route`` then filled, wrote the final views and
 streamed ``final.gds`` in 0.4 minutes. The layout and its metal share per

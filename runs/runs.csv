@@ -39,3 +39,4 @@ cts_v8,7efc200,cts (RTL 1d8f9ff; no port-register move),-0.8,-1,1.9,,,,74165
 groute_v8,5cce18f,global route with clock buffers moved before it and hold repair and slew upsizing on it,-61.8,-4262,3.3,0,,,
 eco_v8_crashed,5cce18f,ECO on the routed layout: repair done (124 hold buffers; 353 resized) but its detailed route crashed (checkConnectivity; segfault),-52.4 (before),-2574 (before),-10.9 (before),0,crashed,,
 route_v8,5cce18f,detailed route (six passes; 0 router markers) and finish without ECO; whole sign-off,-39.3 (func SS; outputs -33.6; shift met),-400 (func; outputs -792),-10.9,0,0 router markers; 1 in sign-off's check; 0 judged deck markers,12233,75720
+eco_v8_incremental,working copy of 5cce18f (runs/eco_incremental_trial.diff),ECO with guides kept in an incremental global route: repair as eco_v8_crashed; detailed route pass 0 over the whole die (1224363 markers at 30%) stopped,,,,0,stopped,,

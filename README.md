@@ -64,8 +64,9 @@ figures:
 - routing: one Corner_Spacing marker on M4 in sign-off's check.
 
 The timing ECO (`make eco`) repaired hold and setup on this layout (124 hold
-buffers, 353 cells resized), but its detailed routing crashed, so the repair
-is not on the layout. Earlier routed layouts and their sign-off runs are
+buffers, 353 cells resized), but its detailed routing crashed, and a trial
+that keeps the guides inside an incremental global route reran the whole die
+and was stopped, so the repair is not on the layout. Earlier routed layouts and their sign-off runs are
 recorded in runs/route_first_pass.rst and runs/route_v6.rst; the rebuild of
 runs/cts_v7.rst was lost with its machine during detailed routing.
 
