@@ -36,9 +36,11 @@ global-route: $(BUILD_DIR)/7_route.inputs $(BUILD_DIR)/6_cts.odb | $(SS_LIBS) $(
 detail-route: | $(SS_LIBS) $(FF_LIBS)
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) -log $(BUILD_DIR)/logs/7_2_detail_route.log flow/detail_route.tcl
 
-# FINISH_FROM names the checkpoint that is finished: 8_eco (the default)
-# after the timing ECO, or 7_route to finish the routed layout as it is.
-FINISH_FROM   ?= 8_eco
+# FINISH_FROM names the checkpoint that is finished: 7_route (the default)
+# finishes the routed layout as it is, and 8_eco the layout after the timing
+# ECO. The ECO's detailed routing does not yet complete on the full layout
+# (runs/route_v8.rst), so make signoff finishes the routed layout.
+FINISH_FROM   ?= 7_route
 export FINISH_FROM
 finish: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.inputs: flow/finish.tcl flow/corners.tcl FORCE

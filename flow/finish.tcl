@@ -1,8 +1,8 @@
 # Larimar-UMH finishing
 source flow/corners.tcl
 
-# The timing ECO's checkpoint, or the routed layout as it is
-set finish_from 8_eco
+# The routed layout as it is (the default), or the timing ECO's checkpoint
+set finish_from 7_route
 if {[info exists ::env(FINISH_FROM)] && $::env(FINISH_FROM) ne ""} {
     set finish_from $::env(FINISH_FROM)
 }

@@ -122,10 +122,10 @@ the long stamp-wrap run passes (`scripts/run_bench.sh --long`).
 | `make bench` | The eleven testbench runs on the RTL (`scripts/run_bench.sh`; `--long` adds the stamp-wrap run) |
 | `make model` | The two Murphi protocol models and their seeded faults (outside CI) |
 | `make place` | Synthesis, scan, floorplan, power grid and placement into build/larimar_umh/ (`CONTEXTS=N` and `FLOW_THREADS=N` may be given) |
-| `make cts`, `make route`, `make finish` | Clock tree, routing, and the finished layout with its GDS after the ECO, or from the routed layout with `FINISH_FROM=7_route` (runs/cts_balance.rst, runs/route_full.rst, runs/route_v6.rst) |
+| `make cts`, `make route`, `make finish` | Clock tree, routing, and the finished layout with its GDS from the routed layout, or after the ECO with `FINISH_FROM=8_eco` (runs/cts_balance.rst, runs/route_full.rst, runs/route_v8.rst) |
 | `make global-route` | The routing stage up to its global route checkpoint, to judge a change before detailed routing |
 | `make detail-route` | Detailed routing alone from the global route checkpoint; `ROUTE_END_ITER=N` caps the router's passes |
-| `make eco` | Timing ECO on the routed layout on extracted wires, which `make finish` follows by default; its detailed routing crashed on the layout of runs/route_v8.rst, so `FINISH_FROM=7_route` finishes the routed layout as it is |
+| `make eco` | Timing ECO on the routed layout on extracted wires, finished with `FINISH_FROM=8_eco`; its detailed routing crashed on the layout of runs/route_v8.rst, so `make finish` and `make signoff` finish the routed layout as it is |
 | `make signoff` | Builds to the finished layout, runs the whole sign-off, recording its figures in runs/signoff.csv, and then `make final-checks` |
 | `make final-checks` | The own checks of the finished layout: floorplan rules with utilization, SLVT and spares, the scan shift and four-state simulations on `final.v`, and clock insertion and skew per corner |
 | `make scan-sim`, `make scan-sim-case` | Scan shift simulation through all 17 chains of the latest netlist, and its broken and reordered chains that must fail |
