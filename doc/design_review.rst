@@ -173,7 +173,9 @@ is marked as not run yet.
        cycle after each reset. The stage rule is held by the crossings check
        of the full sign-off, whose reset entry in ``signoff/larimar_umh.toml``
        names two stages, so that the first stage may feed only the second.
-       That check reads the routed database and has not been run yet.
+       That check passed on the routed layout of flow ``5cce18f`` in the
+       whole sign-off run recorded at ``3b85d1a`` (runs/signoff_v8.txt:
+       reset/rst_n, 2 crossings).
    * - R2
      - A context has two reads open, and the network returns the second read's
        flits before the first read's. Both carry the same tag, so their bytes

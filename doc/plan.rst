@@ -1286,13 +1286,21 @@ are empty in the GDS and are black boxes to the decks.
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
        ``reports/finish_summary.txt``
 
-``flow/eco.tcl`` (``make eco``, outside the default chain) is the timing ECO
-on the routed layout. It extracts the wires with the platform's rules,
-reads the SPEF into each corner on its own, removes the fill, locks every
-cell, repairs hold with the delay cells and then setup, legalizes only the
-new and resized cells, unroutes every net whose pins changed, routes again
-and fills, and reports slack on freshly extracted wires. It has not been
-run yet.
+``flow/eco.tcl`` (``make eco``) is the timing ECO on the routed layout. It
+removes the fill, reads the routed wires into each corner on its own (from
+sign-off's SPEF files when ``SPEF_DIR`` names their folder, else from its
+own extraction with the platform's rules), locks every cell, moves far
+leaf clock buffers to their registers, repairs slew (``repair_design``),
+then hold with a 10 ps margin and setup by sizing alone, upsizes drivers
+over their load or whose loads are over the slew limit, and legalizes only
+the new and resized cells. It then takes out every signal and clock wire
+and guide, routes globally with the routing stage's settings, fills the
+rows and writes ``8_1_eco_groute.odb``. ``flow/detail_route.tcl`` routes
+that in detail in a session of its own (``DETAIL_STAGE=eco``) into
+``8_eco.odb``, and ``flow/eco_report.tcl`` reports slack on freshly
+extracted wires. Keeping the other nets' wires failed in every form tried
+on the layout of flow ``5cce18f`` (runs/route_v8.rst), so the ECO costs a
+whole detailed route.
 
 The rules are in ``flow/backend.mk``. They read ``place.odb`` from the same
 build folder as the stages before them and take the FF Liberty files from the

@@ -62,9 +62,16 @@ clock-figures: | $(SS_LIBS) $(FF_LIBS)
 	done
 
 # Timing ECO on the routed layout
+# eco.tcl repairs on extracted wires, routes the changed nets globally and
+# writes 8_1_eco_groute.odb with every wire taken out; detail_route.tcl
+# routes it in a session of its own (DETAIL_STAGE=eco), and eco_report.tcl
+# times the result. ROUTE_END_ITER caps the router's passes.
 .PHONY: eco
 eco: $(BUILD_DIR)/8_eco.odb
-$(BUILD_DIR)/8_eco.inputs: flow/eco.tcl flow/eco_procs.tcl flow/clock_balance.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
+$(BUILD_DIR)/8_eco.inputs: flow/eco.tcl flow/eco_procs.tcl flow/clock_balance.tcl flow/detail_route.tcl flow/eco_report.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
 	$(record_inputs)
-$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.inputs $(BUILD_DIR)/7_route.odb | $(SS_LIBS) $(FF_LIBS)
-	$(OPENROAD) -log $(BUILD_DIR)/logs/8_eco.log flow/eco.tcl
+$(BUILD_DIR)/8_1_eco_groute.odb: $(BUILD_DIR)/8_eco.inputs $(BUILD_DIR)/7_route.odb | $(SS_LIBS) $(FF_LIBS)
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_1_eco.log flow/eco.tcl
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_1_eco_groute.odb | $(SS_LIBS) $(FF_LIBS)
+	DETAIL_STAGE=eco ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) -log $(BUILD_DIR)/logs/8_2_eco_detail_route.log flow/detail_route.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_3_eco_report.log flow/eco_report.tcl

@@ -26,30 +26,6 @@ foreach inst [$block getInsts] {
 }
 puts "ECO removed $fill fill and decap cells"
 
-# Read the routed wires for each corner
-# SPEF_DIR may name sign-off's parasitics folder (SS.spef and FF.spef).
-# Without it the wires are extracted here with the kit's rules, and the cuts
-# get the platform's resistances, which the technology LEF leaves out. Each
-# corner reads its SPEF on its own, so that fast hold sees the wires too.
-proc read_routed_parasitics {tag} {
-    global build
-    if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne "" && $tag eq "before"} {
-        read_spef -corner slow $::env(SPEF_DIR)/SS.spef
-        read_spef -corner fast $::env(SPEF_DIR)/FF.spef
-        return
-    }
-    if {![info exists ::extraction_corner]} {
-        foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        }
-        define_process_corner -ext_model_index 0 X
-        set ::extraction_corner X
-    }
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $build/reports/eco_$tag.spef
-    read_spef -corner slow $build/reports/eco_$tag.spef
-    read_spef -corner fast $build/reports/eco_$tag.spef
-}
 # Estimate the nets that repair changes from placement
 # The SPEF then overrides the estimate on every net.
 estimate_parasitics -placement
@@ -96,15 +72,31 @@ foreach inst [$block getInsts] {
 # 15 to none. The moved buffers are legalized with the repair's cells.
 figure "leaf clock buffers moved to their registers" [centre_far_clock_buffers 30.0]
 
+# Repair slew and load on the routed wires
+# Loads over the slew limit whose driver is already the largest of its kind
+# need the net split: u_merge.read_pointer[0] drives 158 loads through one
+# BUFx24, and its net held 58 of the 170 slew misses at SS in sign-off of
+# the layout of 5cce18f. repair_design buffers such nets; the new nets are
+# estimated from placement until they are routed.
+set cells_before [count_cells]
+set_repair_cells
+repair_design
+figure "cells added by slew repair" [expr {[count_cells] - $cells_before}]
+
 # Repair hold, then setup, on the routed wires
 set_repair_cells
 free_hold_cells
-repair_timing -hold -hold_margin 5
+# The margin of 10 ps covers the change of the wires in the new detailed
+# route (a new detailed route from the same guides moved slack by up to
+# 7 ps on a routed ASAP7 block, 'signoff help closing') and the hold at TT,
+# which this session does not time (-1.4 ps on one scan input in sign-off
+# of the layout of 5cce18f).
+repair_timing -hold -hold_margin 10
 # Setup is repaired by sizing, threshold and pin swaps alone. Removing or
 # adding buffers builds trees from global routes, and on the routed layout
 # that stopped on RSZ-0074 (a 79-load net whose route reached one pin).
 set_repair_cells
-repair_timing -setup -repair_tns 10 -phases LEGACY -skip_buffer_removal -skip_buffering -skip_gate_cloning
+repair_timing -setup -repair_tns 100 -phases LEGACY -skip_buffer_removal -skip_buffering -skip_gate_cloning
 
 # Upsize the drivers of nets over their capacitance limit
 # Setup repair leaves a driver over the limit where timing is met. Each is
@@ -134,8 +126,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Unroute every net whose pins changed
-# The detailed router keeps the wires of every other net.
+# Count the cells and nets that the ECO changed
 set changed [dict create]
 set added 0
 set resized 0
@@ -159,24 +150,46 @@ foreach inst [$block getInsts] {
 foreach name [dict keys $eco_nets] {
     dict set changed $name [$block findNet $name]
 }
-foreach net [dict values $changed] {
+figure "ECO cells added" $added
+figure "ECO cells resized" $resized
+figure "ECO nets changed" [dict size $changed]
+
+# Take out every signal and clock wire and every guide
+# Detailed routing over the kept wires of the other nets failed on the
+# layout of 5cce18f in two forms: with the guides of the wired nets cleared
+# it crashed (guide errors on 10,695 pins, "checkConnectivity break" on
+# 7,274 nets, a segmentation fault), and with all guides kept in an
+# incremental global route its first pass reported 1,224,363 markers at 30%
+# of the die and was stopped at 40 GB. A third form, every wire taken out
+# and the guides of an incremental global route kept, was stopped after 30
+# minutes at 34 GB, its log still in track assignment; the router writes
+# its log in blocks, so how far it had got is not known. The ECO's layout
+# is routed as the routing stage routes it, globally and then in detail,
+# from no wire at all, and so takes as long as that stage.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
+    $net clearGuides
 }
-figure "ECO cells added" $added
-figure "ECO cells resized" $resized
-figure "ECO nets rerouted" [dict size $changed]
+figure "wires taken out for routing" $destroyed
 
-# Route the unrouted nets globally
-# The global router takes the remaining wires as blockages and routes only
-# the nets that have none.
+# Route globally and stop on any overflow
+# The settings are the routing stage's (flow/route.tcl).
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M7 0.25
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $build/reports/eco_congestion.rpt -verbose} message]} {
     fail "global routing after the ECO left overflow: $message"
 }
+figure "global route overflow after ECO" 0
+
+figure "cells" [count_cells]
 
 # Fill the rows again
 set fillers {}
@@ -188,55 +201,6 @@ foreach flavour {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-
-# Keep the guides of the rerouted nets alone
-# Every net keeps the guides of the first global route in the database. With
-# them the detailed router assigns tracks to all of them again over the
-# existing wires, which took over 27 GB in a trial on the first layout; with
-# the guides of the wired nets cleared it assigned the rerouted nets alone in
-# 38 s and 3 GB. The router's first pass after that still works over the
-# whole die: on three threads it grew past 7 GB and was stopped, so the ECO
-# needs the machine as a routing stage does.
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-        $net clearGuides
-        incr cleared
-    }
-}
-figure "nets kept as routed" $cleared
-
-# Route in detail
-# ROUTE_END_ITER caps the router's passes, as in the routing stage.
-set end_iteration 40
-if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-    set end_iteration $::env(ROUTE_END_ITER)
-}
-figure "detailed route passes allowed" $end_iteration
-set detail_start [clock seconds]
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
-figure "detailed route time (min)" [format %.1f [expr {([clock seconds] - $detail_start) / 60.0}]]
-set violations 0
-if {[file exists $build/reports/eco_drc.rpt]} {
-    set report [open $build/reports/eco_drc.rpt]
-    set violations [regexp -all {violation type} [read $report]]
-    close $report
-}
-figure "router violations after ECO" $violations
-write_db $build/8_eco.odb
-
-# Time the result on freshly extracted wires
-read_routed_parasitics after
-figure "WNS setup slow after ECO (ps)" [format %.1f [worst_slack max slow]]
-figure "TNS setup slow after ECO (ps)" [format %.0f [total_negative_slack max slow]]
-figure "WNS hold fast after ECO (ps)" [format %.1f [worst_slack min fast]]
-figure "TNS hold fast after ECO (ps)" [format %.0f [total_negative_slack min fast]]
-figure "WNS hold slow after ECO (ps)" [format %.1f [worst_slack min slow]]
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/eco_setup_after.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/eco_hold_after.txt
-lassign [port_register_spread clk slow $port_band] count over worst worst_pin
-figure "port registers over after ECO" $over
-figure "port register worst after ECO (ps)" [format "%.1f (%s)" $worst $worst_pin]
-figure "cells" [count_cells]
-figure "stage time (min)" [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
+figure "repair and global route time (min)" [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
 write_figures $build/reports/eco_summary.txt
+write_db $build/8_1_eco_groute.odb

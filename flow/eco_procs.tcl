@@ -185,3 +185,28 @@ proc centre_far_clock_buffers {limit} {
     }
     return $moved
 }
+
+# Read the routed wires for each corner
+# SPEF_DIR may name sign-off's parasitics folder (SS.spef and FF.spef).
+# Without it the wires are extracted here with the kit's rules, and the cuts
+# get the platform's resistances, which the technology LEF leaves out. Each
+# corner reads its SPEF on its own, so that fast hold sees the wires too.
+proc read_routed_parasitics {tag} {
+    global build
+    if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne "" && $tag eq "before"} {
+        read_spef -corner slow $::env(SPEF_DIR)/SS.spef
+        read_spef -corner fast $::env(SPEF_DIR)/FF.spef
+        return
+    }
+    if {![info exists ::extraction_corner]} {
+        foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $build/reports/eco_$tag.spef
+    read_spef -corner slow $build/reports/eco_$tag.spef
+    read_spef -corner fast $build/reports/eco_$tag.spef
+}

@@ -40,3 +40,5 @@ groute_v8,5cce18f,global route with clock buffers moved before it and hold repai
 eco_v8_crashed,5cce18f,ECO on the routed layout: repair done (124 hold buffers; 353 resized) but its detailed route crashed (checkConnectivity; segfault),-52.4 (before),-2574 (before),-10.9 (before),0,crashed,,
 route_v8,5cce18f,detailed route (six passes; 0 router markers) and finish without ECO; whole sign-off,-39.3 (func SS; outputs -33.6; shift met),-400 (func; outputs -792),-10.9,0,0 router markers; 1 in sign-off's check; 0 judged deck markers,12233,75720
 eco_v8_incremental,working copy of 5cce18f (runs/eco_incremental_trial.diff),ECO with guides kept in an incremental global route: repair as eco_v8_crashed; detailed route pass 0 over the whole die (1224363 markers at 30%) stopped,,,,0,stopped,,
+eco_v9_kept_guides,working copy of 9d86ae6,ECO with every wire taken out and the guides of an incremental global route kept: stopped after 30 min at 34 GB (log still in track assignment; progress not known),,,,0,stopped,,
+eco_v9,this record's commit (runs/eco_v9.rst),ECO on sign-off's SPEF; every wire and guide taken out; global and detailed route again (six passes; 0 router markers); whole sign-off,-39.1 (func SS; outputs -44.9),-304 (func; outputs -1516),-13.2,0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12271,76071

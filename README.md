@@ -63,10 +63,17 @@ figures:
   one buffer that carries `u_merge.read_pointer[0]` to 158 loads;
 - routing: one Corner_Spacing marker on M4 in sign-off's check.
 
-The timing ECO (`make eco`) repaired hold and setup on this layout (124 hold
-buffers, 353 cells resized), but its detailed routing crashed, and a trial
-that keeps the guides inside an incremental global route reran the whole die
-and was stopped, so the repair is not on the layout. Earlier routed layouts and their sign-off runs are
+The timing ECO (`make eco`) now completes: it repairs on the routed wires,
+takes out every wire and routes the layout again, globally and in detail
+(runs/eco_v9.rst). Its layout of the same RTL passed 24 checks in the whole
+sign-off, routing among them (no marker) and hold at TT, with 84 / 9 / 2
+slew misses at SS / TT / FF; but the new route moved the macros' hold by
+more than the repair's 10 ps margin (-13.2 ps at FF on 22 endpoints), the
+outputs missed by -44.9 ps, one hold buffer is over its capacitance limit
+and 8 clock pins are over 60 ps of slew at TT (66.2 ps). `make finish` and
+`make signoff` therefore still finish the routed layout without the ECO,
+and runs/signoff.csv holds the ECO layout's figures, the last whole
+sign-off run (runs/signoff_v9.txt). Earlier routed layouts and their sign-off runs are
 recorded in runs/route_first_pass.rst and runs/route_v6.rst; the rebuild of
 runs/cts_v7.rst was lost with its machine during detailed routing.
 
@@ -82,8 +89,8 @@ figure is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, `func`, 0.943 ns | 0 at sign-off | routed: -39.3 ps (47 endpoints, TNS -0.40 ns), outputs -33.6 ps (54 of 805, TNS -0.79 ns); +83.6 ps at TT, +122.9 ps at FF; route_v6: -30.7 ps; -61.8 ps on the global routes, -52.4 ps on the ECO's extraction before repair | sign-off, route_v8, `5cce18f`; route_v6, `dfc28cc` |
-| Hold, `func` | 0 | routed: +4.5 / -1.4 / -10.9 ps at SS / TT / FF (1 endpoint at TT, 61 at FF, TNS -0.25 ns); route_v6: -45.1 ps at FF | sign-off, route_v8, `5cce18f`; route_v6 |
+| Setup at SS, `func`, 0.943 ns | 0 at sign-off | routed: -39.3 ps (47 endpoints, TNS -0.40 ns), outputs -33.6 ps (54 of 805, TNS -0.79 ns); +83.6 ps at TT, +122.9 ps at FF; route_v6: -30.7 ps; -61.8 ps on the global routes, -52.4 ps on the ECO's extraction before repair; ECO layout: -39.1 ps (31 endpoints), outputs -44.9 ps (58) | sign-off, route_v8, `5cce18f`; route_v6, `dfc28cc`; eco_v9 |
+| Hold, `func` | 0 | routed: +4.5 / -1.4 / -10.9 ps at SS / TT / FF (1 endpoint at TT, 61 at FF, TNS -0.25 ns); route_v6: -45.1 ps at FF; ECO layout: +11.4 / +5.7 / -13.2 ps (22 endpoints at FF, TNS -0.09 ns) | sign-off, route_v8, `5cce18f`; route_v6; eco_v9 |
 | Setup and hold in `shift` | 0 | routed: setup +770.9 ps at SS (the resets bounded by the shift period, `a01aefa`), hold as in `func`; route_v6: -660 ps from `rst_n` | sign-off, route_v8, `5cce18f` |
 | Hold cells | no buffer on each macro input | 4,900 after the tree (0 macro inputs missing hold after its repair, 304 before), 170 more on the global routes | cts_v8, `7efc200`; groute_v8, `5cce18f` |
 | Clock skew and insertion, `clk` | port registers within 5% of the period of the mean (sign-off) | routed: skew 141.7 / 111.5 ps, mean insertion 506.7 / 314.3 ps at SS / FF by the own script on OpenRCX wires (sign-off's skew at SS also 141.7 ps); worst port register 41.6 ps from the mean at SS against 47.15 ps, 0 of 2,773 over; clock-pin slew 52.6 ps at TT against 60 ps | `make clock-figures`, sign-off, route_v8 |
@@ -97,11 +104,11 @@ figure is an estimate.
 | SLVT share of cells | at most 28% | 2.3% routed | `make final-checks`, route_v8 |
 | Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.52% routed, worst 20.1 um | `make final-checks`, route_v8 |
 | Global route overflow | 0 | 0 in every run | route_v8 and earlier |
-| Router violations | 0 | routed: 0 after the router's pass 5, 1 in sign-off's check (Corner_Spacing on M4), no short, no open; route_v6: 137 with 13 shorts | sign-off, route_v8, `5cce18f`; route_v6 |
+| Router violations | 0 | routed: 0 after the router's pass 5, 1 in sign-off's check (Corner_Spacing on M4), no short, no open; route_v6: 137 with 13 shorts; ECO layout: 0 after the router's pass 5 and 0 in sign-off's check | sign-off, route_v8, `5cce18f`; route_v6; eco_v9 |
 | DRC, LVS, antennas | clean | routed: DRC passes (no judged marker on 217 of 1,085 windows), LVS passes (no short, no open of 79,072 nets), antennas none (the kit has no rules) | sign-off, route_v8, `5cce18f` |
 | Static IR drop per rail | at most 2% | routed: 1.307% VDD, 1.266% VSS | sign-off, route_v8, `5cce18f` |
 | Power | | 198.9 mW on the workload at TT, 165.6 mW of it in the macros | sign-off, route_v8 |
-| Max slew | 320 ps (sign-off's electrical) | routed: 170 / 60 / 88 pins over at SS / TT / FF, worst 391.6 ps at SS; route_v6: 457 at SS | sign-off, route_v8, `5cce18f`; route_v6 |
+| Max slew | 320 ps (sign-off's electrical) | routed: 170 / 60 / 88 pins over at SS / TT / FF, worst 391.6 ps at SS; route_v6: 457 at SS; ECO layout: 84 / 9 / 2, worst 568.8 ps at SS | sign-off, route_v8, `5cce18f`; route_v6; eco_v9 |
 | Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 pass the shift simulation on the final netlist | `make final-checks`, route_v8 |
 | Control outputs after reset | never unknown | 6 of 6 known on the RTL and the final netlist | `make final-checks`, route_v8 |
 | Search result after acceptance | at most 72 cycles | 70 | test=workload, `ffd78a6` |
@@ -125,7 +132,7 @@ the long stamp-wrap run passes (`scripts/run_bench.sh --long`).
 | `make cts`, `make route`, `make finish` | Clock tree, routing, and the finished layout with its GDS from the routed layout, or after the ECO with `FINISH_FROM=8_eco` (runs/cts_balance.rst, runs/route_full.rst, runs/route_v8.rst) |
 | `make global-route` | The routing stage up to its global route checkpoint, to judge a change before detailed routing |
 | `make detail-route` | Detailed routing alone from the global route checkpoint; `ROUTE_END_ITER=N` caps the router's passes |
-| `make eco` | Timing ECO on the routed layout on extracted wires, finished with `FINISH_FROM=8_eco`; its detailed routing crashed on the layout of runs/route_v8.rst, so `make finish` and `make signoff` finish the routed layout as it is |
+| `make eco` | Timing ECO on the routed layout on extracted wires (`SPEF_DIR=DIR` reads sign-off's SPEF files from DIR instead), then global and detailed routing of the whole layout again (about 110 minutes on 14 threads, up to 36 GB); finished with `FINISH_FROM=8_eco` (runs/eco_v9.rst). `make finish` and `make signoff` finish the routed layout without it |
 | `make signoff` | Builds to the finished layout, runs the whole sign-off, recording its figures in runs/signoff.csv, and then `make final-checks` |
 | `make final-checks` | The own checks of the finished layout: floorplan rules with utilization, SLVT and spares, the scan shift and four-state simulations on `final.v`, and clock insertion and skew per corner |
 | `make scan-sim`, `make scan-sim-case` | Scan shift simulation through all 17 chains of the latest netlist, and its broken and reordered chains that must fail |
