@@ -262,7 +262,8 @@ is marked as not run yet.
      - The output register and its skid register are replaced by an output
        queue of two lines (commit ``41a4b69``). Lines are written into the
        queue, and its clock gates are enabled, from registered state alone.
-       ``host_write_ready`` moves only five equal read pointer copies,
+       ``host_write_ready`` moves only the equal read pointer copies (five,
+       twenty since ``runs/groute_v10.rst``),
        ``host_write_valid``, ``line_advance`` and the accepted-line
        register. The port's data, byte enables and address leave a 2:1
        multiplexer whose select is a read pointer copy. Clocking the output
@@ -274,7 +275,12 @@ is marked as not run yet.
        7 cycles), ``test=backpressure`` included. After the tree of
        ``b723e90`` on this RTL, setup at SS is -1.9 ps (estimated wires) and
        the port path is not among the worst (``runs/cts_rtl_fixes.rst``).
-       Not measured on routed wires yet.
+       On routed wires (sign-off of ``runs/route_v8.rst``) the ready path
+       meets, but the outputs from the read pointer copy of the first data
+       quarter miss by 33.6 ps at SS on 54 bits: that copy drove 158 loads
+       through one buffer. With twenty copies, no output is among the five
+       worst paths on the global routes (``runs/groute_v10.rst``); not
+       measured on routed wires yet.
    * - P2
      - The scan chains are stitched by location before the clock tree, so
        neighbouring flops of a chain sit under different leaf buffers. At FF

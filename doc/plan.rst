@@ -347,9 +347,13 @@ line, so the queue's writes and clock gates depend on registered state
 alone. The port is driven through a 2:1 multiplexer from the line at the read
 pointer, and the host port's ready only moves that pointer and loads
 ``host_write_valid``, ``line_advance`` and the accepted-line register. The
-read pointer is kept in five equal copies, one for each quarter of the data
-and one for the byte enables, the address and the line's own fields, so no
-select drives more than 128 multiplexers. The rest of the line pipeline moves
+read pointer is kept in twenty equal copies: one for each 32 bits of the
+data, one for each half of the byte enables, one for the address and one
+for the line's own fields, so no select drives more than 42 multiplexers.
+With five copies, one for each quarter of the data, the copy of the first
+quarter drove 158 loads through one buffer on the routed layout of RTL
+``1d8f9ff`` and its outputs missed setup by 33.6 ps at SS in sign-off
+(``runs/route_v8.rst``). The rest of the line pipeline moves
 on the registered ``line_advance``, which is high while the queue holds at
 most one line. The queue adds no cycle while the port is ready, so the path
 stays at seven edges, and it takes a line in every cycle while
@@ -838,17 +842,19 @@ output register, both rotator stages and the transport register (about 2,100
 flops) directly, the path would need four buffer levels (224 ps), the enable
 mux (53 ps), wire and setup, about 355 ps against 398 ps. Register each ready
 input first, or keep its fanout to a few dozen loads. ``host_write_ready``
-therefore loads only the five read pointer copies of the host output queue,
+therefore loads only the twenty read pointer copies of the host output queue,
 ``host_write_valid``, ``line_advance`` and the accepted-line register, and
 reaches no clock gate.
 
 The host write data, byte enables and address leave a 2:1 multiplexer of the
 two queue lines rather than a register, and ``host_write_valid`` leaves its
 own register. Synthesis maps each multiplexer to a NOR2 and an AO21, so a
-read pointer copy drives 256 inputs. Through a BUFx12f and 16 BUFx4f to those
-inputs, the path from the copy's clock edge through the multiplexer and a
-BUFx2 to the pin takes 206 ps at SS with LVT cells and no wire, which leaves
-192 ps of the 398 ps budget for wire.
+data copy of the read pointer drives 64 inputs and the address copy 84. The
+first estimate, for copies of 256 inputs each through a BUFx12f and 16
+BUFx4f, gave 206 ps at SS from the copy's clock edge through the
+multiplexer and a BUFx2 to the pin with LVT cells and no wire, leaving
+192 ps of the 398 ps budget for wire; on the routed layout of ``1d8f9ff``
+the wire took more than that, hence the twenty copies.
 
 IR drop
 ~~~~~~~

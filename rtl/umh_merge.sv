@@ -602,7 +602,7 @@ module umh_merge #(
   logic [1:0]    queue_count;
   logic [1:0]    queue_count_next;
   logic          write_pointer;
-  logic [4:0]    read_pointer;
+  logic [19:0]   read_pointer;
 
   assign host_accept = host_write_valid & host_write_ready;
   assign queue_write = advance & stage2_valid;
@@ -622,15 +622,19 @@ module umh_merge #(
   end
 
   // Keep one read pointer for each group of port bits
-  // The copies are equal, and keep stops synthesis from merging them. Each
-  // drives at most 128 multiplexer selects, so the select reaches the port
-  // within the host output budget.
+  // The copies are equal, and keep stops synthesis from merging them.
+  // Copies 0 to 15 each select 32 bits of host_write_data, copies 16 and 17
+  // each 32 bits of host_write_byte_enable, copy 18 the address and copy 19
+  // the rest. With four copies for the data, one copy drove 158 loads
+  // through one buffer on the routed layout of RTL 1d8f9ff, and its outputs
+  // missed setup at SS by 33.6 ps in sign-off; each copy now drives at most
+  // 42 selects, and placement puts it beside its group of outputs.
   (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer <= '0;
     end else begin
-      read_pointer <= read_pointer ^ {5{host_accept}};
+      read_pointer <= read_pointer ^ {20{host_accept}};
     end
   end
 
@@ -663,17 +667,21 @@ module umh_merge #(
   logic          output_eager_last;
   logic [6:0]    output_bytes;
 
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_port_data
-    assign host_write_data[128*quarter +: 128] = read_pointer[quarter] ? entry_data[1][128*quarter +: 128]
-                                                                       : entry_data[0][128*quarter +: 128];
+  for (genvar group = 0; group < 16; group++) begin : g_port_data
+    assign host_write_data[32*group +: 32] = read_pointer[group] ? entry_data[1][32*group +: 32]
+                                                                 : entry_data[0][32*group +: 32];
   end
 
-  assign host_write_byte_enable = read_pointer[4] ? entry_enable[1] : entry_enable[0];
-  assign host_write_address = {16'd0, read_pointer[4] ? entry_address[1] : entry_address[0]};
-  assign output_context = read_pointer[4] ? entry_context[1] : entry_context[0];
-  assign output_counted = read_pointer[4] ? entry_counted[1] : entry_counted[0];
-  assign output_eager_last = read_pointer[4] ? entry_eager_last[1] : entry_eager_last[0];
-  assign output_bytes = read_pointer[4] ? entry_bytes[1] : entry_bytes[0];
+  for (genvar half = 0; half < 2; half++) begin : g_port_enable
+    assign host_write_byte_enable[32*half +: 32] = read_pointer[16 + half] ? entry_enable[1][32*half +: 32]
+                                                                           : entry_enable[0][32*half +: 32];
+  end
+
+  assign host_write_address = {16'd0, read_pointer[18] ? entry_address[1] : entry_address[0]};
+  assign output_context = read_pointer[19] ? entry_context[1] : entry_context[0];
+  assign output_counted = read_pointer[19] ? entry_counted[1] : entry_counted[0];
+  assign output_eager_last = read_pointer[19] ? entry_eager_last[1] : entry_eager_last[0];
+  assign output_bytes = read_pointer[19] ? entry_bytes[1] : entry_bytes[0];
 
   // Count accepted lines a cycle after the port takes them
   logic          accepted_valid;

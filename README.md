@@ -37,11 +37,15 @@ from a report, a review or a failing test. Each change since has one:
 | Every unit has its own last reset stage (P4) | `4a7197e`, `4fe3f5e` | `shift` setup from `rst_n` |
 | The rotator wraps its source byte in six bits | `6dccd50` | gate-level simulation, bytes below the buffer offset read as 00 (runs/gatesim_rotator.rst) |
 | The transport valid is kept in eight copies | `44028d8`, `1d8f9ff` | setup on the global routes of the tree of `b723e90`, -67.9 ps |
+| The host output queue's read pointer is kept in twenty copies, one for each 32 data bits (P1) | this row's commit (runs/groute_v10.rst) | sign-off of route_v8: outputs -33.6 ps at SS from one copy on 158 loads |
 
 The testbench counts the opening reset from the first edge that samples
 `rst_n` (`8fe083b`), and the align run now times prefixes behind a full
 response stream (`ffd78a6`), which catches the last control mutant. Every
-testbench run passes on the RTL of `1d8f9ff` with the figures below.
+testbench run passes on the RTL of `1d8f9ff` with the figures below, and on
+the RTL with twenty read pointer copies with the same figures; that RTL has
+been taken to global route only (runs/groute_v10.rst), so every routed
+figure below is of the RTL of `1d8f9ff`.
 runs/outline.rst gives the outline that 50% starting utilization gives from
 the measured cell area.
 
