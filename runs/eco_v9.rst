@@ -34,7 +34,7 @@ still in track assignment. The router writes that log in blocks, and the
 routing stage's first pass reaches 34 GB in about 20 minutes, so it may have
 been routing normally; how far it had got is not known. The comments of
 ``flow/eco.tcl`` were edited while the run below ran; its code is the one
-committed with this record.
+of ``842daa1``.
 
 Run
 ---

@@ -2,7 +2,7 @@ Twenty read pointer copies, judged at global route
 ==================================================
 
 The host output queue of ``u_merge`` keeps its read pointer in twenty equal
-copies instead of five (``rtl/umh_merge.sv``, this record's commit): one for
+copies instead of five (``rtl/umh_merge.sv``, ``4d288e4``): one for
 each 32 bits of ``host_write_data``, one for each half of
 ``host_write_byte_enable``, one for the address and one for the line's own
 fields. The reason is the sign-off of ``runs/route_v8.rst``: outputs missed

@@ -41,5 +41,5 @@ eco_v8_crashed,5cce18f,ECO on the routed layout: repair done (124 hold buffers; 
 route_v8,5cce18f,detailed route (six passes; 0 router markers) and finish without ECO; whole sign-off,-39.3 (func SS; outputs -33.6; shift met),-400 (func; outputs -792),-10.9,0,0 router markers; 1 in sign-off's check; 0 judged deck markers,12233,75720
 eco_v8_incremental,working copy of 5cce18f (runs/eco_incremental_trial.diff),ECO with guides kept in an incremental global route: repair as eco_v8_crashed; detailed route pass 0 over the whole die (1224363 markers at 30%) stopped,,,,0,stopped,,
 eco_v9_kept_guides,working copy of 9d86ae6,ECO with every wire taken out and the guides of an incremental global route kept: stopped after 30 min at 34 GB (log still in track assignment; progress not known),,,,0,stopped,,
-eco_v9,this record's commit (runs/eco_v9.rst),ECO on sign-off's SPEF; every wire and guide taken out; global and detailed route again (six passes; 0 router markers); whole sign-off,-39.1 (func SS; outputs -44.9),-304 (func; outputs -1516),-13.2,0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12271,76071
-groute_v10,this record's commit (runs/groute_v10.rst),RTL with twenty read pointer copies: place; tree; global route with hold repair and slew upsizing,-59.0,-4526,2.1,0,,,75464
+eco_v9,842daa1 (runs/eco_v9.rst),ECO on sign-off's SPEF; every wire and guide taken out; global and detailed route again (six passes; 0 router markers); whole sign-off,-39.1 (func SS; outputs -44.9),-304 (func; outputs -1516),-13.2,0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12271,76071
+groute_v10,4d288e4 (runs/groute_v10.rst),RTL with twenty read pointer copies: place; tree; global route with hold repair and slew upsizing,-59.0,-4526,2.1,0,,,75464

@@ -37,7 +37,7 @@ from a report, a review or a failing test. Each change since has one:
 | Every unit has its own last reset stage (P4) | `4a7197e`, `4fe3f5e` | `shift` setup from `rst_n` |
 | The rotator wraps its source byte in six bits | `6dccd50` | gate-level simulation, bytes below the buffer offset read as 00 (runs/gatesim_rotator.rst) |
 | The transport valid is kept in eight copies | `44028d8`, `1d8f9ff` | setup on the global routes of the tree of `b723e90`, -67.9 ps |
-| The host output queue's read pointer is kept in twenty copies, one for each 32 data bits (P1) | this row's commit (runs/groute_v10.rst) | sign-off of route_v8: outputs -33.6 ps at SS from one copy on 158 loads |
+| The host output queue's read pointer is kept in twenty copies, one for each 32 data bits (P1) | `4d288e4` (runs/groute_v10.rst) | sign-off of route_v8: outputs -33.6 ps at SS from one copy on 158 loads |
 
 The testbench counts the opening reset from the first edge that samples
 `rst_n` (`8fe083b`), and the align run now times prefixes behind a full
@@ -93,8 +93,8 @@ figure is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, `func`, 0.943 ns | 0 at sign-off | routed: -39.3 ps (47 endpoints, TNS -0.40 ns), outputs -33.6 ps (54 of 805, TNS -0.79 ns); +83.6 ps at TT, +122.9 ps at FF; route_v6: -30.7 ps; -61.8 ps on the global routes, -52.4 ps on the ECO's extraction before repair; ECO layout: -39.1 ps (31 endpoints), outputs -44.9 ps (58) | sign-off, route_v8, `5cce18f`; route_v6, `dfc28cc`; eco_v9 |
-| Hold, `func` | 0 | routed: +4.5 / -1.4 / -10.9 ps at SS / TT / FF (1 endpoint at TT, 61 at FF, TNS -0.25 ns); route_v6: -45.1 ps at FF; ECO layout: +11.4 / +5.7 / -13.2 ps (22 endpoints at FF, TNS -0.09 ns) | sign-off, route_v8, `5cce18f`; route_v6; eco_v9 |
+| Setup at SS, `func`, 0.943 ns | 0 at sign-off | routed: -39.3 ps (47 endpoints, TNS -0.40 ns), outputs -33.6 ps (54 of 805, TNS -0.79 ns); +83.6 ps at TT, +122.9 ps at FF; route_v6: -30.7 ps; -61.8 ps on the global routes, -52.4 ps on the ECO's extraction before repair; ECO layout: -39.1 ps (31 endpoints), outputs -44.9 ps (58) | sign-off, route_v8, `5cce18f`; route_v6, `dfc28cc`; eco_v9, `842daa1` |
+| Hold, `func` | 0 | routed: +4.5 / -1.4 / -10.9 ps at SS / TT / FF (1 endpoint at TT, 61 at FF, TNS -0.25 ns); route_v6: -45.1 ps at FF; ECO layout: +11.4 / +5.7 / -13.2 ps (22 endpoints at FF, TNS -0.09 ns) | sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
 | Setup and hold in `shift` | 0 | routed: setup +770.9 ps at SS (the resets bounded by the shift period, `a01aefa`), hold as in `func`; route_v6: -660 ps from `rst_n` | sign-off, route_v8, `5cce18f` |
 | Hold cells | no buffer on each macro input | 4,900 after the tree (0 macro inputs missing hold after its repair, 304 before), 170 more on the global routes | cts_v8, `7efc200`; groute_v8, `5cce18f` |
 | Clock skew and insertion, `clk` | port registers within 5% of the period of the mean (sign-off) | routed: skew 141.7 / 111.5 ps, mean insertion 506.7 / 314.3 ps at SS / FF by the own script on OpenRCX wires (sign-off's skew at SS also 141.7 ps); worst port register 41.6 ps from the mean at SS against 47.15 ps, 0 of 2,773 over; clock-pin slew 52.6 ps at TT against 60 ps | `make clock-figures`, sign-off, route_v8 |
@@ -108,11 +108,11 @@ figure is an estimate.
 | SLVT share of cells | at most 28% | 2.3% routed | `make final-checks`, route_v8 |
 | Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.52% routed, worst 20.1 um | `make final-checks`, route_v8 |
 | Global route overflow | 0 | 0 in every run | route_v8 and earlier |
-| Router violations | 0 | routed: 0 after the router's pass 5, 1 in sign-off's check (Corner_Spacing on M4), no short, no open; route_v6: 137 with 13 shorts; ECO layout: 0 after the router's pass 5 and 0 in sign-off's check | sign-off, route_v8, `5cce18f`; route_v6; eco_v9 |
+| Router violations | 0 | routed: 0 after the router's pass 5, 1 in sign-off's check (Corner_Spacing on M4), no short, no open; route_v6: 137 with 13 shorts; ECO layout: 0 after the router's pass 5 and 0 in sign-off's check | sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
 | DRC, LVS, antennas | clean | routed: DRC passes (no judged marker on 217 of 1,085 windows), LVS passes (no short, no open of 79,072 nets), antennas none (the kit has no rules) | sign-off, route_v8, `5cce18f` |
 | Static IR drop per rail | at most 2% | routed: 1.307% VDD, 1.266% VSS | sign-off, route_v8, `5cce18f` |
 | Power | | 198.9 mW on the workload at TT, 165.6 mW of it in the macros | sign-off, route_v8 |
-| Max slew | 320 ps (sign-off's electrical) | routed: 170 / 60 / 88 pins over at SS / TT / FF, worst 391.6 ps at SS; route_v6: 457 at SS; ECO layout: 84 / 9 / 2, worst 568.8 ps at SS | sign-off, route_v8, `5cce18f`; route_v6; eco_v9 |
+| Max slew | 320 ps (sign-off's electrical) | routed: 170 / 60 / 88 pins over at SS / TT / FF, worst 391.6 ps at SS; route_v6: 457 at SS; ECO layout: 84 / 9 / 2, worst 568.8 ps at SS | sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
 | Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 pass the shift simulation on the final netlist | `make final-checks`, route_v8 |
 | Control outputs after reset | never unknown | 6 of 6 known on the RTL and the final netlist | `make final-checks`, route_v8 |
 | Search result after acceptance | at most 72 cycles | 70 | test=workload, `ffd78a6` |
