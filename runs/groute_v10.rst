@@ -12,7 +12,10 @@ buffer's net held 58 of the 170 slew misses at SS. Splitting the net in the
 layout made it worse (``runs/eco_v9.rst``: -44.9 ps).
 
 The RTL was built from synthesis to global route in a build folder of its
-own with the flow of ``842daa1``::
+own, in a working copy of ``9d86ae6`` with the RTL change applied; from
+synthesis to the routing stage that flow equals the one of ``842daa1``,
+which changed only the ECO, its make rules and the stage switch of
+``flow/detail_route.tcl``::
 
     make place FLOW_THREADS=3
     make cts FLOW_THREADS=14
