@@ -43,3 +43,4 @@ eco_v8_incremental,working copy of 5cce18f (runs/eco_incremental_trial.diff),ECO
 eco_v9_kept_guides,working copy of 9d86ae6,ECO with every wire taken out and the guides of an incremental global route kept: stopped after 30 min at 34 GB (log still in track assignment; progress not known),,,,0,stopped,,
 eco_v9,842daa1 (runs/eco_v9.rst),ECO on sign-off's SPEF; every wire and guide taken out; global and detailed route again (six passes; 0 router markers); whole sign-off,-39.1 (func SS; outputs -44.9),-304 (func; outputs -1516),-13.2,0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12271,76071
 groute_v10,4d288e4 (runs/groute_v10.rst),RTL with twenty read pointer copies: place; tree; global route with hold repair and slew upsizing,-59.0,-4526,2.1,0,,,75464
+route_v10,4d288e4 (runs/route_v10.rst),detailed route (seven passes; 0 router markers) and finish of groute_v10; sign-off's parasitics; slack and electrical only,-116.6 (func SS; outputs -22.4),-10360 (func; outputs -368),-16.7,0,0 router markers,,
