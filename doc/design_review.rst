@@ -279,8 +279,9 @@ is marked as not run yet.
        meets, but the outputs from the read pointer copy of the first data
        quarter miss by 33.6 ps at SS on 54 bits: that copy drove 158 loads
        through one buffer. With twenty copies, no output is among the five
-       worst paths on the global routes (``runs/groute_v10.rst``); not
-       measured on routed wires yet.
+       worst paths on the global routes (``runs/groute_v10.rst``), and on
+       routed wires the outputs miss by 22.4 ps on 38 bits
+       (``runs/route_v10.rst``, sign-off's timing checks only). Not met.
    * - P2
      - The scan chains are stitched by location before the clock tree, so
        neighbouring flops of a chain sit under different leaf buffers. At FF

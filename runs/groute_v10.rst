@@ -69,5 +69,5 @@ same survivor as before (``reference_quarter[1]`` stuck at 0).
 At placement, with ideal clocks, the output paths are no better: the new
 copies met their slack there, so repair left an RVT flop on 20 loads. On
 the global routes, the outputs left the worst paths, which are now the
-merge unit's context counters and a clock gate enable. The detailed route of this layout was started
-after this record; its result belongs to the next record.
+merge unit's context counters and a clock gate enable. Its detailed route and sign-off's timing checks
+are in ``runs/route_v10.rst``.

@@ -43,9 +43,11 @@ The testbench counts the opening reset from the first edge that samples
 `rst_n` (`8fe083b`), and the align run now times prefixes behind a full
 response stream (`ffd78a6`), which catches the last control mutant. Every
 testbench run passes on the RTL of `1d8f9ff` with the figures below, and on
-the RTL with twenty read pointer copies with the same figures; that RTL has
-been taken to global route only (runs/groute_v10.rst), so every routed
-figure below is of the RTL of `1d8f9ff`.
+the RTL with twenty read pointer copies with the same figures. That RTL was
+routed once and only sign-off's timing checks were run on it
+(runs/route_v10.rst): its outputs improve to -22.4 ps, but setup at SS falls
+to -116.6 ps on a select that placement left on one BUFx24 with 181 loads,
+so every routed figure below is of the RTL of `1d8f9ff`.
 runs/outline.rst gives the outline that 50% starting utilization gives from
 the measured cell area.
 
