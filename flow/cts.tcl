@@ -168,8 +168,13 @@ figure "port registers over the band" $over
 # A macro clock pin loads 25 fF, as much as 50 flops, so the macros cannot
 # share a leaf net. Each gets a buffer beside its pins, fed from the nearest
 # ungated tree net whose clock, through the new buffer, reaches the macro
-# 25 ps before the mean register at FF, where the macro's derated input
-# hold binds. That covers the hold without a buffer on each input pin.
+# 37 ps before the mean register at FF on placed estimates, where the
+# macro's derated input hold binds. The plan asks for 15 ps to 25 ps on the
+# routed wires. With a target of 25 ps the macros of runs/route_v8.rst came
+# only 12.7 ps ahead on extracted wires, and the prefix macros' write data
+# missed hold at FF there (-10.9 ps) and on runs/route_v10.rst (-16.7 ps),
+# so the target allows 12 ps for the routes. Setup into the macros had
+# 98 ps to spare in sign-off on the layout of runs/route_v10.rst.
 proc ungated {net} {
     while {[llength [$net getBTerms]] == 0} {
         set driver ""
@@ -195,7 +200,7 @@ proc output_arrival {inst corner} {
     return [expr {[dict get $times clk $corner] * 1e12}]
 }
 set register_mean [mean_of [dict values [register_latencies clk fast]]]
-set macro_target [expr {$register_mean - 25.0}]
+set macro_target [expr {$register_mean - 37.0}]
 set macro_step 17.0
 set sources {}
 foreach inst [$block getInsts] {
@@ -364,11 +369,12 @@ write_db $build/6_1_tree.odb
 # placement. With propagated clocks at two corners a move costs about 0.7 s,
 # and -max_iterations does not bound the moves of this version, so the
 # rounds stop after four or once a round gains under 5 ps and 5% of TNS.
+# Buffer removal is left off, as at placement.
 set cells_before [llength [$block getInsts]]
 set worst [worst_slack max slow]
 set total [total_negative_slack max slow]
 for {set round 1} {$round <= 4 && $worst < 0} {incr round} {
-    repair_timing -setup -repair_tns 10 -phases LEGACY
+    repair_timing -setup -repair_tns 10 -phases LEGACY -skip_buffer_removal
     set gained_worst [expr {[worst_slack max slow] - $worst}]
     set gained_total [expr {$total < 0 ? 1.0 - [total_negative_slack max slow] / $total : 0.0}]
     set worst [worst_slack max slow]

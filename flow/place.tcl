@@ -402,11 +402,16 @@ write_db $build/5_2_repaired.odb
 # once a round gains less than 5 ps of worst slack and less than 5% of total
 # negative slack, or after eight rounds, so that the stage fits the CI time.
 # The -max_iterations option does not bound the moves of this version.
+# Buffer removal is left off. On the placement of 4d288e4, repair_design
+# left no signal net over 67 loads, but the rounds removed 7 buffers, and
+# one removal hung the 52 loads of load_slew4547 and those of the buffers
+# below it on one driver with 182 loads, spread over the merge unit. Its
+# routed wire took 263.5 ps in sign-off (runs/route_v10.rst).
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts [format "PLACE repair round 0: WNS %.1f ps, TNS %.0f ps" $worst $total]
 for {set round 1} {$round <= 8 && $worst < 0} {incr round} {
-    repair_timing -setup -repair_tns 10 -phases LEGACY
+    repair_timing -setup -repair_tns 10 -phases LEGACY -skip_buffer_removal
     set gained_worst [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] - $worst}]
     set gained_total [expr {$total < 0 ? 1.0 - [sta::time_sta_ui [sta::total_negative_slack_cmd max]] / $total : 0.0}]
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -419,7 +424,7 @@ for {set round 1} {$round <= 8 && $worst < 0} {incr round} {
 }
 
 # Size up and swap Vt on what is left, once
-repair_timing -setup -repair_tns 100 -phases LAST_GASP
+repair_timing -setup -repair_tns 100 -phases LAST_GASP -skip_buffer_removal
 puts [format "PLACE repair last pass: WNS %.1f ps, TNS %.0f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 

@@ -84,14 +84,26 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 # Upsizing the drivers of loads over the slew limit was an ECO step on the
 # routed layout; in a trial on the global routes of a01aefa it took the pins
 # over the limit at SS from 584 to 92 (46 drivers). Done here, it is in the
-# layout that the detailed router routes. It follows the hold repair, whose
-# margin of 5 ps covers the few picoseconds a larger driver takes off.
+# layout that the detailed router routes. It follows the hold repair.
+# The hold margin is 15 ps: with 5 ps, hold at FF read +2.1 ps on the global
+# routes of runs/groute_v10.rst and -16.7 ps on the macros' write data and
+# -10.5 ps between registers in sign-off once routed (runs/route_v10.rst).
+# One round of setup repair comes first, on the worst tenth of the failing
+# endpoints, without buffer removal as at placement; the hold repair then
+# keeps the setup slack that it leaves.
 # The new and resized cells are legalized and their nets routed again
 # before detailed routing.
 global_route -start_incremental
 set cells_before [count_cells]
+repair_timing -setup -repair_tns 10 -phases LEGACY -skip_buffer_removal
+figure "cells added by setup repair at global route" [expr {[count_cells] - $cells_before}]
+figure "WNS setup slow after setup repair at global route (ps)" [format %.1f [worst_slack max slow]]
+set cells_before [count_cells]
 free_hold_cells
-repair_timing -hold -hold_margin 5
+# ROUTE_HOLD_MARGIN sets another margin for a trial run.
+set hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 15}]
+figure "hold margin at global route (ps)" $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set_repair_cells
 for {set round 1} {$round <= 2} {incr round} {
     lassign [upsize_slow_drivers] upsized left
