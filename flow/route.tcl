@@ -76,7 +76,7 @@ figure "TNS hold fast at global route (ps)" [format %.0f [total_negative_slack m
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_hold_paths.txt
 
-# Repair hold and upsize slow drivers on the global routes
+# Repair setup and hold and upsize slow drivers on the global routes
 # The tree stage repairs hold on placed estimates. On the global routes of
 # the tree of a01aefa the macros' write data missed hold by up to 40.5 ps at
 # FF (TNS -14.6 ns), because the routes of the macros' clock nets are longer
@@ -84,24 +84,41 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 # Upsizing the drivers of loads over the slew limit was an ECO step on the
 # routed layout; in a trial on the global routes of a01aefa it took the pins
 # over the limit at SS from 584 to 92 (46 drivers). Done here, it is in the
-# layout that the detailed router routes. It follows the hold repair.
-# The hold margin is 15 ps: with 5 ps, hold at FF read +2.1 ps on the global
-# routes of runs/groute_v10.rst and -16.7 ps on the macros' write data and
-# -10.5 ps between registers in sign-off once routed (runs/route_v10.rst).
-# One round of setup repair comes first, on the worst tenth of the failing
-# endpoints, without buffer removal as at placement; the hold repair then
-# keeps the setup slack that it leaves.
-# The new and resized cells are legalized and their nets routed again
-# before detailed routing.
+# layout that the detailed router routes.
+# Setup is repaired first, in up to three rounds with the stopping rule of
+# placement and without buffer removal; on the global routes of the tree of
+# ef5b893 one round took setup at SS from -138.1 ps to -73.6 ps. Hold
+# follows with a 10 ps margin: with 15 ps, the same routes took 2,229 more
+# cells and setup fell to -193.9 ps; with 5 ps, hold at FF read +2.1 ps on
+# the global routes of runs/groute_v10.rst and -16.7 ps on the macros'
+# write data and -10.5 ps between registers in sign-off once routed
+# (runs/route_v10.rst). A last round of sizing alone takes back what the hold
+# buffers and the upsizing cost. The new and resized cells are legalized and
+# their nets routed again before detailed routing.
 global_route -start_incremental
 set cells_before [count_cells]
-repair_timing -setup -repair_tns 10 -phases LEGACY -skip_buffer_removal
+proc setup_rounds {limit args} {
+    set worst [worst_slack max slow]
+    set total [total_negative_slack max slow]
+    for {set round 1} {$round <= $limit && $worst < 0} {incr round} {
+        repair_timing -setup -repair_tns 10 -phases LEGACY -skip_buffer_removal {*}$args
+        set gained_worst [expr {[worst_slack max slow] - $worst}]
+        set gained_total [expr {$total < 0 ? 1.0 - [total_negative_slack max slow] / $total : 0.0}]
+        set worst [worst_slack max slow]
+        set total [total_negative_slack max slow]
+        puts [format "ROUTE setup round %d: WNS %.1f ps, TNS %.0f ps" $round $worst $total]
+        if {$gained_worst < 5.0 && $gained_total < 0.05} {
+            break
+        }
+    }
+}
+setup_rounds 3
 figure "cells added by setup repair at global route" [expr {[count_cells] - $cells_before}]
 figure "WNS setup slow after setup repair at global route (ps)" [format %.1f [worst_slack max slow]]
 set cells_before [count_cells]
 free_hold_cells
 # ROUTE_HOLD_MARGIN sets another margin for a trial run.
-set hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 15}]
+set hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 10}]
 figure "hold margin at global route (ps)" $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 set_repair_cells
@@ -110,7 +127,13 @@ for {set round 1} {$round <= 2} {incr round} {
     figure "drivers upsized for slew, round $round" $upsized
     figure "slew drivers left, round $round" $left
 }
-detailed_placement
+setup_rounds 1 -skip_buffering -skip_gate_cloning -skip_pin_swap
+figure "WNS setup slow after sizing at global route (ps)" [format %.1f [worst_slack max slow]]
+# The hold buffers at the macros' pin edges and in the strip beside the
+# notch find no free site within the default 27 um: with a 15 ps margin on
+# the tree of ef5b893, 22 of 1,096 failed to legalize (DPL-0036). They may
+# move as far as at placement.
+detailed_placement -max_displacement {100 50}
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt} message]} {
     write_db $build/7_1_groute_failed.odb
