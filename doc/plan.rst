@@ -1201,8 +1201,11 @@ are given their own drivers afterwards. A macro clock pin loads 25 fF, as
 much as 50 flops, so the macros cannot share a leaf net without slowing it.
 Each macro gets one ``BUFx12`` beside its pin edge (the regfiles drive
 ``rclk`` and ``wclk`` from the same buffer), fed from an ungated tree net so
-that the macro sees the clock 25 ps before the mean register at FF, where
-its hold binds. The buffer and its load take 23 ps to 126 ps at FF, so the
+that the macro sees the clock 37 ps before the mean register at FF on placed
+estimates, where its hold binds. The aim is 15 ps to 25 ps on the routed
+wires; with a placed target of 25 ps the routed macros of
+``runs/route_v8.rst`` came only 12.7 ps ahead, so the target allows 12 ps
+for the routes (``ef5b893``). The buffer and its load take 23 ps to 126 ps at FF, so the
 stage hangs each buffer once, measures that delay, and then picks the
 nearest tree net whose arrival plus the measured delay lands closest below
 the target, with delay buffers of 17 ps for any whole step left over. Where
@@ -1248,14 +1251,18 @@ after repair.
 synthesis ties 1,148 macro data inputs to one ``TIELO`` and one ``TIEHI``
 cell and the router cannot complete a 635-pin tie net. It then routes
 signals on M2 to M7 and clocks on M4 to M7. M1 carries only cell pins and
-rails. Global routing keeps a quarter of every
-layer for the detailed router and stops the stage on any overflow, with the
-congestion in ``reports/congestion.rpt``. Detailed routing follows the
-global routes without repair in between. Setup reads about 150 ps worse on
-the global routes than on the placement estimate, but a repair there on
-83,000 cells ran over 40 minutes without ending its hold step, and a repair
-inside incremental routing stopped the router with GRT-0228. Timing after
-routing is left to the ECO stage on extracted wires. The ASAP7 technology LEF has no
+rails. Global routing keeps half of M2's tracks and a quarter of those of
+M3 to M7 for the detailed router and stops the stage on any overflow, with the
+congestion in ``reports/congestion.rpt``. Repair on the global routes
+follows inside one incremental routing session (``8903cdd``): up to three
+rounds of setup repair with the stopping rule of placement, hold repair at
+both corners with a 10 ps margin, two rounds of upsizing the drivers of
+loads over the slew limit, and a last round of sizing for setup. The new
+and resized cells are legalized as far as 100 um by 50 um away, as at
+placement, and their nets routed again. ``runs/groute_v11.rst`` gives the
+trials behind the margin: 15 ps took 2,229 cells and setup to -193.9 ps,
+and 5 ps left -20.9 ps of hold at SS. The ECO stage repairs on extracted
+wires after detailed routing. The ASAP7 technology LEF has no
 antenna rules, so ``repair_antennas`` finds nothing here. The rows are
 filled with decap and filler cells of all three flavours before detailed
 routing, because cells added after routing can break spacing to the wires
@@ -1364,7 +1371,10 @@ failing endpoints, and repair stops when a round gains less than 5 ps of
 worst slack and less than 5% of total negative slack, or after eight rounds.
 One sizing pass over every failing endpoint follows. The ``-max_iterations``
 option of ``repair_timing`` is not used, because it did not bound the moves
-(1,500 asked for, 3,500 made). Each round prints its slack and gain as
+(1,500 asked for, 3,500 made). Buffer removal is left off in every setup
+repair (``ef5b893``): on the placement of ``4d288e4`` one removal hung
+182 loads on one buffer, whose routed wire took 263.5 ps
+(``runs/route_v10.rst``). Each round prints its slack and gain as
 ``PLACE repair round``. ``reports/place_units.txt`` counts the failing
 endpoints of each unit and gives the worst path of each.
 

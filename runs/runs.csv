@@ -44,3 +44,7 @@ eco_v9_kept_guides,working copy of 9d86ae6,ECO with every wire taken out and the
 eco_v9,842daa1 (runs/eco_v9.rst),ECO on sign-off's SPEF; every wire and guide taken out; global and detailed route again (six passes; 0 router markers); whole sign-off,-39.1 (func SS; outputs -44.9),-304 (func; outputs -1516),-13.2,0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12271,76071
 groute_v10,4d288e4 (runs/groute_v10.rst),RTL with twenty read pointer copies: place; tree; global route with hold repair and slew upsizing,-59.0,-4526,2.1,0,,,75464
 route_v10,4d288e4 (runs/route_v10.rst),detailed route (seven passes; 0 router markers) and finish of groute_v10; sign-off's parasitics; slack and electrical only,-116.6 (func SS; outputs -22.4),-10360 (func; outputs -368),-16.7,0,0 router markers,,
+groute_v11_margin15,ef5b893 (runs/groute_v11.rst),global route of the tree without buffer removal; one setup round; hold margin 15 ps; default legalization: stopped at DPL-0036 (22 hold buffers unplaced),-73.6 (before hold repair),,,0,,,
+groute_v11_margin15_wide,ef5b893 (runs/groute_v11.rst),the same with legalization as at placement,-193.9,,10.8,0,,,76597
+groute_v11,8903cdd (runs/groute_v11.rst),place without buffer removal; tree with macros 37 ps ahead; global route with three setup rounds; hold margin 10 ps; sizing round,-73.6,-2601,-7.1,0,,,75489
+groute_v11_margin5,8903cdd (runs/groute_v11.rst),the same with ROUTE_HOLD_MARGIN=5 (trial),-73.6,-2605,-2.0 (FF); -20.9 (SS),0,,,75087

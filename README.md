@@ -47,7 +47,14 @@ the RTL with twenty read pointer copies with the same figures. That RTL was
 routed once and only sign-off's timing checks were run on it
 (runs/route_v10.rst): its outputs improve to -22.4 ps, but setup at SS falls
 to -116.6 ps on a select that placement left on one BUFx24 with 181 loads,
-so every routed figure below is of the RTL of `1d8f9ff`.
+so every routed figure below is of the RTL of `1d8f9ff`. The flow of
+`8903cdd` takes the cause out: setup repair no longer removes buffers,
+the macros are clocked 37 ps ahead of the mean register on placed
+estimates, and the global routes get setup repair and a 10 ps hold margin
+(runs/groute_v11.rst: setup -73.6 ps and hold -7.1 ps at FF on the global
+routes, with no signal net over 92 loads after placement). `make signoff`
+builds that flow on the current RTL; its routed layout and whole sign-off
+are not yet recorded.
 runs/outline.rst gives the outline that 50% starting utilization gives from
 the measured cell area.
 
