@@ -158,7 +158,13 @@ is marked as not run yet.
        the macros come 24.6 ps ahead of the mean register at FF, as
        planned, but the registers that drive them spread by 64.6 ps, so 347
        macro inputs still needed hold cells, and the tree took 8,632 hold
-       cells in all (commit ``fe2232a``). Not met.
+       cells in all (commit ``fe2232a``). Not met. On routed wires the
+       macros of ``runs/route_v8.rst`` came 12.7 ps ahead at FF, under the
+       plan's 15 to 25 ps, with hold misses on the prefix macros' write
+       data. From ``ef5b893`` the tree aims 37 ps ahead on placed
+       estimates; after that tree the macros come 51.4 ps ahead at FF,
+       no macro input misses hold after its repair, and the tree took
+       3,672 hold cells (``runs/groute_v11.rst``, estimated wires).
        ``CONTEXTS`` is 6, set from synthesis at each legal value (commit
        ``9b893dd``).
    * - R1
