@@ -287,7 +287,9 @@ is marked as not run yet.
        through one buffer. With twenty copies, no output is among the five
        worst paths on the global routes (``runs/groute_v10.rst``), and on
        routed wires the outputs miss by 22.4 ps on 38 bits
-       (``runs/route_v10.rst``, sign-off's timing checks only). Not met.
+       (``runs/route_v10.rst``, sign-off's timing checks only). With the
+       flow of ``8903cdd`` every output meets setup in the whole sign-off
+       of the routed layout (``runs/route_v11.rst``). Met on that layout.
    * - P2
      - The scan chains are stitched by location before the clock tree, so
        neighbouring flops of a chain sit under different leaf buffers. At FF

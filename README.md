@@ -10,7 +10,7 @@ to the host port one 64-byte line a cycle. It is one flat block, `larimar_umh`,
 in ASAP7 at 1.06 GHz with 22 SRAM macros, built so that a metal-only revision B1
 can follow A0.
 
-![Routed layout of flow 5cce18f (runs/route_v8.rst)](runs/route_v8.png)
+![Routed layout of flow 8903cdd (runs/route_v11.rst)](runs/route_v11.png)
 
 The specification is doc/plan.rst (units, pipeline, memories, clocking,
 floorplan, budgets) and doc/interface.rst (ports, registers and every rule
@@ -44,37 +44,40 @@ The testbench counts the opening reset from the first edge that samples
 response stream (`ffd78a6`), which catches the last control mutant. Every
 testbench run passes on the RTL of `1d8f9ff` with the figures below, and on
 the RTL with twenty read pointer copies with the same figures. That RTL was
-routed once and only sign-off's timing checks were run on it
-(runs/route_v10.rst): its outputs improve to -22.4 ps, but setup at SS falls
-to -116.6 ps on a select that placement left on one BUFx24 with 181 loads,
-so every routed figure below is of the RTL of `1d8f9ff`. The flow of
+first routed with the flow of that time, and only sign-off's timing checks
+were run on it (runs/route_v10.rst): its outputs improve to -22.4 ps, but
+setup at SS falls to -116.6 ps on a select that placement left on one
+BUFx24 with 181 loads. The flow of
 `8903cdd` takes the cause out: setup repair no longer removes buffers,
 the macros are clocked 37 ps ahead of the mean register on placed
 estimates, and the global routes get setup repair and a 10 ps hold margin
 (runs/groute_v11.rst: setup -73.6 ps and hold -7.1 ps at FF on the global
-routes, with no signal net over 92 loads after placement). `make signoff`
-builds that flow on the current RTL; its routed layout and whole sign-off
-are not yet recorded.
+routes, with no signal net over 92 loads after placement). Its routed
+layout and whole sign-off are in runs/route_v11.rst.
 runs/outline.rst gives the outline that 50% starting utilization gives from
 the measured cell area.
 
-The block is **not signed off**. The newest layout (runs/route_v8.rst: RTL
-`1d8f9ff`, flow `5cce18f`) was built from a clean build folder, routed in
-detail to no router marker after six passes, finished without the ECO and
-put through the whole sign-off, recorded in runs/signoff.csv
-(runs/signoff_v8.txt). 22 checks pass, among them lvs (no short, no open),
-drc (no judged marker), clocks (worst port register 41.6 ps from the mean
-against 47.15 ps, clock-pin slew 52.6 ps), ir (1.31% on VDD), gatesim and
-every shift-mode timing check. Three stay open in signoff/pending with their
-figures:
+The block is **not signed off**. The newest layout (runs/route_v11.rst: RTL
+`4d288e4`, flow `8903cdd`) is what `make signoff` builds: routed in detail
+to no router marker after six passes, finished without the ECO and put
+through the whole sign-off, recorded in runs/signoff.csv
+(runs/signoff_v11.txt). 24 checks pass, among them lvs, drc, ir (1.309% on
+VDD), gatesim, crossings, routing (no marker; its old pending row is
+removed) and every output and shift-mode setup check. Three stay open in
+signoff/pending with their figures:
 
-- slack: `func` setup -39.3 ps at SS on 47 endpoints in the merge unit's
-  context counters, outputs -33.6 ps on 54 `host_write_data` bits from
-  `u_merge.read_pointer[0]`, hold -10.9 ps at FF on 61 prefix macro write
-  data inputs and -1.4 ps at TT on one scan input;
-- electrical: 170 pins over the 320 ps slew limit at SS, 58 of them on the
-  one buffer that carries `u_merge.read_pointer[0]` to 158 loads;
-- routing: one Corner_Spacing marker on M4 in sign-off's check.
+- slack: `func` setup -31.7 ps at SS on 68 endpoints from
+  `u_merge.enter_word[0]`; hold -35.2 ps at FF (77 endpoints) and -17.2 ps
+  at TT (20) on the context macros' chip enable, whose macro clock buffer
+  took 121.5 ps once extracted against 74.8 ps on placed estimates;
+- electrical: 225 / 15 / 2 pins over the 320 ps slew limit at SS / TT /
+  FF, and two hold buffers over their capacitance limit;
+- clocks: one spare flop's clock pin at 100.1 ps of slew at TT against
+  60 ps.
+
+The layout before it, of RTL `1d8f9ff` (runs/route_v8.rst, flow `5cce18f`),
+passed 22 checks with setup -39.3 ps, outputs -33.6 ps, hold -10.9 ps at
+FF, 170 / 60 / 88 slew pins and one routing marker (runs/signoff_v8.txt).
 
 The timing ECO (`make eco`) now completes: it repairs on the routed wires,
 takes out every wire and routes the layout again, globally and in detail
@@ -85,15 +88,17 @@ more than the repair's 10 ps margin (-13.2 ps at FF on 22 endpoints), the
 outputs missed by -44.9 ps, one hold buffer is over its capacitance limit
 and 8 clock pins are over 60 ps of slew at TT (66.2 ps). `make finish` and
 `make signoff` therefore still finish the routed layout without the ECO,
-and runs/signoff.csv holds the ECO layout's figures, the last whole
-sign-off run (runs/signoff_v9.txt). Earlier routed layouts and their sign-off runs are
+and runs/signoff.csv now holds the figures of runs/route_v11.rst. Earlier routed layouts and their sign-off runs are
 recorded in runs/route_first_pass.rst and runs/route_v6.rst; the rebuild of
 runs/cts_v7.rst was lost with its machine during detailed routing.
 
 ## Targets and measured results
 
-Figures name the run that made them and its commit. "Routed" figures come
-from the whole sign-off run of the layout of runs/route_v8.rst (RTL
+Figures name the run that made them and its commit. "route_v11" figures
+come from the whole sign-off run of the layout of runs/route_v11.rst (RTL
+`4d288e4`, flow `8903cdd`, no ECO), recorded in runs/signoff.csv; "routed"
+figures in rows that give no route_v11 figure come from the whole sign-off
+run of the layout of runs/route_v8.rst (RTL
 `1d8f9ff`, flow `5cce18f`, no ECO), recorded in runs/signoff.csv at
 `3b85d1a`, and from `make final-checks` on that layout; the previous routed
 layout (runs/route_v6.rst, flow `dfc28cc`) is given beside them where it
@@ -102,11 +107,11 @@ figure is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, `func`, 0.943 ns | 0 at sign-off | routed: -39.3 ps (47 endpoints, TNS -0.40 ns), outputs -33.6 ps (54 of 805, TNS -0.79 ns); +83.6 ps at TT, +122.9 ps at FF; route_v6: -30.7 ps; -61.8 ps on the global routes, -52.4 ps on the ECO's extraction before repair; ECO layout: -39.1 ps (31 endpoints), outputs -44.9 ps (58) | sign-off, route_v8, `5cce18f`; route_v6, `dfc28cc`; eco_v9, `842daa1` |
-| Hold, `func` | 0 | routed: +4.5 / -1.4 / -10.9 ps at SS / TT / FF (1 endpoint at TT, 61 at FF, TNS -0.25 ns); route_v6: -45.1 ps at FF; ECO layout: +11.4 / +5.7 / -13.2 ps (22 endpoints at FF, TNS -0.09 ns) | sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
+| Setup at SS, `func`, 0.943 ns | 0 at sign-off | route_v11: -31.7 ps (68 endpoints, TNS -0.95 ns), outputs pass; routed: -39.3 ps (47 endpoints, TNS -0.40 ns), outputs -33.6 ps (54 of 805, TNS -0.79 ns); +83.6 ps at TT, +122.9 ps at FF; route_v6: -30.7 ps; -61.8 ps on the global routes, -52.4 ps on the ECO's extraction before repair; ECO layout: -39.1 ps (31 endpoints), outputs -44.9 ps (58) | sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6, `dfc28cc`; eco_v9, `842daa1` |
+| Hold, `func` | 0 | route_v11: -17.2 / -35.2 ps at TT / FF (20 and 77 endpoints, context macros' chip enable), SS passes; routed: +4.5 / -1.4 / -10.9 ps at SS / TT / FF (1 endpoint at TT, 61 at FF, TNS -0.25 ns); route_v6: -45.1 ps at FF; ECO layout: +11.4 / +5.7 / -13.2 ps (22 endpoints at FF, TNS -0.09 ns) | sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
 | Setup and hold in `shift` | 0 | routed: setup +770.9 ps at SS (the resets bounded by the shift period, `a01aefa`), hold as in `func`; route_v6: -660 ps from `rst_n` | sign-off, route_v8, `5cce18f` |
 | Hold cells | no buffer on each macro input | 4,900 after the tree (0 macro inputs missing hold after its repair, 304 before), 170 more on the global routes | cts_v8, `7efc200`; groute_v8, `5cce18f` |
-| Clock skew and insertion, `clk` | port registers within 5% of the period of the mean (sign-off) | routed: skew 141.7 / 111.5 ps, mean insertion 506.7 / 314.3 ps at SS / FF by the own script on OpenRCX wires (sign-off's skew at SS also 141.7 ps); worst port register 41.6 ps from the mean at SS against 47.15 ps, 0 of 2,773 over; clock-pin slew 52.6 ps at TT against 60 ps | `make clock-figures`, sign-off, route_v8 |
+| Clock skew and insertion, `clk` | port registers within 5% of the period of the mean (sign-off) | route_v11: sign-off's skew 150.8 ps at SS, mean arrival 552.8 / 343.3 ps at SS / FF, worst port register 46.0 ps from the mean, 0 over; clock-pin slew 100.1 ps at TT on one spare flop against 60 ps; routed: skew 141.7 / 111.5 ps, mean insertion 506.7 / 314.3 ps at SS / FF by the own script on OpenRCX wires (sign-off's skew at SS also 141.7 ps); worst port register 41.6 ps from the mean at SS against 47.15 ps, 0 of 2,773 over; clock-pin slew 52.6 ps at TT against 60 ps | sign-off, route_v11, `8903cdd`; `make clock-figures`, sign-off, route_v8 |
 | Macro clock ahead of the mean register at FF | 15 to 25 ps | 12.7 ps routed (35.8 ps at SS); 24.6 ps after the tree of `fe2232a` | `make clock-figures`, route_v8; place_tracks |
 | Logic cells at synthesis | about 50,000 | 56,390 logic cells and 14,046 flops at `CONTEXTS` = 6; 56,527 cells in sign-off's count | synthesis of `1d8f9ff`; sign-off, route_v8 |
 | Cells after placement, the tree and routing | | 66,054 placed, 74,165 after the tree, 75,720 routed (173,519 fill and decap cells apart) | route_v8, `5cce18f` |
@@ -117,11 +122,11 @@ figure is an estimate.
 | SLVT share of cells | at most 28% | 2.3% routed | `make final-checks`, route_v8 |
 | Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.52% routed, worst 20.1 um | `make final-checks`, route_v8 |
 | Global route overflow | 0 | 0 in every run | route_v8 and earlier |
-| Router violations | 0 | routed: 0 after the router's pass 5, 1 in sign-off's check (Corner_Spacing on M4), no short, no open; route_v6: 137 with 13 shorts; ECO layout: 0 after the router's pass 5 and 0 in sign-off's check | sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
+| Router violations | 0 | route_v11: 0 after the router's pass 6 and 0 in sign-off's check; routed: 0 after the router's pass 5, 1 in sign-off's check (Corner_Spacing on M4), no short, no open; route_v6: 137 with 13 shorts; ECO layout: 0 after the router's pass 5 and 0 in sign-off's check | sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
 | DRC, LVS, antennas | clean | routed: DRC passes (no judged marker on 217 of 1,085 windows), LVS passes (no short, no open of 79,072 nets), antennas none (the kit has no rules) | sign-off, route_v8, `5cce18f` |
-| Static IR drop per rail | at most 2% | routed: 1.307% VDD, 1.266% VSS | sign-off, route_v8, `5cce18f` |
-| Power | | 198.9 mW on the workload at TT, 165.6 mW of it in the macros | sign-off, route_v8 |
-| Max slew | 320 ps (sign-off's electrical) | routed: 170 / 60 / 88 pins over at SS / TT / FF, worst 391.6 ps at SS; route_v6: 457 at SS; ECO layout: 84 / 9 / 2, worst 568.8 ps at SS | sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
+| Static IR drop per rail | at most 2% | route_v11: 1.309% VDD, 1.267% VSS; routed: 1.307% VDD, 1.266% VSS | sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f` |
+| Power | | route_v11: 200.4 mW at TT (165.6 mW in the macros); 198.9 mW on the workload at TT, 165.6 mW of it in the macros | sign-off, route_v11, `8903cdd`; sign-off, route_v8 |
+| Max slew | 320 ps (sign-off's electrical) | route_v11: 225 / 15 / 2 pins over, worst 671.1 ps at SS, 2 hold buffers over their capacitance limit; routed: 170 / 60 / 88 pins over at SS / TT / FF, worst 391.6 ps at SS; route_v6: 457 at SS; ECO layout: 84 / 9 / 2, worst 568.8 ps at SS | sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
 | Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 pass the shift simulation on the final netlist | `make final-checks`, route_v8 |
 | Control outputs after reset | never unknown | 6 of 6 known on the RTL and the final netlist | `make final-checks`, route_v8 |
 | Search result after acceptance | at most 72 cycles | 70 | test=workload, `ffd78a6` |
