@@ -48,4 +48,4 @@ groute_v11_margin15,ef5b893 (runs/groute_v11.rst),global route of the tree witho
 groute_v11_margin15_wide,ef5b893 (runs/groute_v11.rst),the same with legalization as at placement,-193.9,,10.8,0,,,76597
 groute_v11,8903cdd (runs/groute_v11.rst),place without buffer removal; tree with macros 37 ps ahead; global route with three setup rounds; hold margin 10 ps; sizing round,-73.6,-2601,-7.1,0,,,75489
 groute_v11_margin5,8903cdd (runs/groute_v11.rst),the same with ROUTE_HOLD_MARGIN=5 (trial),-73.6,-2605,-2.0 (FF); -20.9 (SS),0,,,75087
-route_v11,8903cdd (runs/route_v11.rst),detailed route of groute_v11 (six passes; 0 router markers); finish; whole sign-off (24 pass; open slack electrical clocks),-31.7 (func SS; outputs pass),-954 (func),-35.2 (FF); -17.2 (TT),0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12227,75511
+route_v11,8903cdd (runs/route_v11.rst),detailed route of groute_v11 (seven passes; 0 router markers); finish; whole sign-off (24 pass; open slack electrical clocks),-31.7 (func SS; outputs pass),-954 (func),-35.2 (FF); -17.2 (TT),0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12227,75511

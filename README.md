@@ -59,7 +59,7 @@ the measured cell area.
 
 The block is **not signed off**. The newest layout (runs/route_v11.rst: RTL
 `4d288e4`, flow `8903cdd`) is what `make signoff` builds: routed in detail
-to no router marker after six passes, finished without the ECO and put
+to no router marker after seven passes (0 to 6), finished without the ECO and put
 through the whole sign-off, recorded in runs/signoff.csv
 (runs/signoff_v11.txt). 24 checks pass, among them lvs, drc, ir (1.309% on
 VDD), gatesim, crossings, routing (no marker; its old pending row is
