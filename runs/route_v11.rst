@@ -66,6 +66,14 @@ Sign-off: ``SIGNOFF FAIL``, 24 checks pass.
 Slack, power and IR figures rest on the macros' typical-only views and are
 estimates.
 
+``make final-checks`` on the finished layout passed: utilization 53.3% of
+the L, SLVT 3.2% of 75,489 cells, spares 2.52% of the cell area with the
+worst reach 20.1 um, 17 of 17 scan chains shift on ``final.v``, and no
+control output unknown after reset. Its clock figures on OpenRCX wires:
+clk mean insertion 552.8 / 343.3 ps and skew 150.8 / 114.0 ps at SS / FF,
+and the macros clocked 99.2 / 53.9 ps ahead of the mean register on
+average; the context macro below is the exception.
+
 Against the layout of ``runs/route_v10.rst`` (same RTL, flow before
 ``ef5b893``), setup at SS improves from -116.6 ps to -31.7 ps: the
 select ``u_merge.enter_word[0]`` still leads the worst path, but no longer

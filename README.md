@@ -112,14 +112,14 @@ figure is an estimate.
 | Setup and hold in `shift` | 0 | routed: setup +770.9 ps at SS (the resets bounded by the shift period, `a01aefa`), hold as in `func`; route_v6: -660 ps from `rst_n` | sign-off, route_v8, `5cce18f` |
 | Hold cells | no buffer on each macro input | 4,900 after the tree (0 macro inputs missing hold after its repair, 304 before), 170 more on the global routes | cts_v8, `7efc200`; groute_v8, `5cce18f` |
 | Clock skew and insertion, `clk` | port registers within 5% of the period of the mean (sign-off) | route_v11: sign-off's skew 150.8 ps at SS, mean arrival 552.8 / 343.3 ps at SS / FF, worst port register 46.0 ps from the mean, 0 over; clock-pin slew 100.1 ps at TT on one spare flop against 60 ps; routed: skew 141.7 / 111.5 ps, mean insertion 506.7 / 314.3 ps at SS / FF by the own script on OpenRCX wires (sign-off's skew at SS also 141.7 ps); worst port register 41.6 ps from the mean at SS against 47.15 ps, 0 of 2,773 over; clock-pin slew 52.6 ps at TT against 60 ps | sign-off, route_v11, `8903cdd`; `make clock-figures`, sign-off, route_v8 |
-| Macro clock ahead of the mean register at FF | 15 to 25 ps | 12.7 ps routed (35.8 ps at SS); 24.6 ps after the tree of `fe2232a` | `make clock-figures`, route_v8; place_tracks |
+| Macro clock ahead of the mean register at FF | 15 to 25 ps | route_v11: 53.9 ps on average (99.2 ps at SS), but one context macro 19 ps behind; 12.7 ps routed (35.8 ps at SS); 24.6 ps after the tree of `fe2232a` | `make clock-figures`, route_v11, `8903cdd`; `make clock-figures`, route_v8; place_tracks |
 | Logic cells at synthesis | about 50,000 | 56,390 logic cells and 14,046 flops at `CONTEXTS` = 6; 56,527 cells in sign-off's count | synthesis of `1d8f9ff`; sign-off, route_v8 |
 | Cells after placement, the tree and routing | | 66,054 placed, 74,165 after the tree, 75,720 routed (173,519 fill and decap cells apart) | route_v8, `5cce18f` |
 | SRAM macros | 22 | 22 | every run |
 | Macro pins on the M4 tracks | all | all 22 macros | `make final-checks`, route_v8 |
 | Utilization on the L | 50% at the start | 51.6% placed, 53.3% routed | route_v8, `make final-checks` |
 | Outline at 50% | | 345.81 x 304.70 um, L of 90,615 um2 | runs/outline.rst, `deff5ea` |
-| SLVT share of cells | at most 28% | 2.3% routed | `make final-checks`, route_v8 |
+| SLVT share of cells | at most 28% | 3.2% on route_v11; 2.3% routed | `make final-checks`, route_v11; `make final-checks`, route_v8 |
 | Spare share and reach | 2 to 3% of cell area, every kind within 25 um | 2.52% routed, worst 20.1 um | `make final-checks`, route_v8 |
 | Global route overflow | 0 | 0 in every run | route_v8 and earlier |
 | Router violations | 0 | route_v11: 0 after the router's pass 6 and 0 in sign-off's check; routed: 0 after the router's pass 5, 1 in sign-off's check (Corner_Spacing on M4), no short, no open; route_v6: 137 with 13 shorts; ECO layout: 0 after the router's pass 5 and 0 in sign-off's check | sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
@@ -127,7 +127,7 @@ figure is an estimate.
 | Static IR drop per rail | at most 2% | route_v11: 1.309% VDD, 1.267% VSS; routed: 1.307% VDD, 1.266% VSS | sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f` |
 | Power | | route_v11: 200.4 mW at TT (165.6 mW in the macros); 198.9 mW on the workload at TT, 165.6 mW of it in the macros | sign-off, route_v11, `8903cdd`; sign-off, route_v8 |
 | Max slew | 320 ps (sign-off's electrical) | route_v11: 225 / 15 / 2 pins over, worst 671.1 ps at SS, 2 hold buffers over their capacitance limit; routed: 170 / 60 / 88 pins over at SS / TT / FF, worst 391.6 ps at SS; route_v6: 457 at SS; ECO layout: 84 / 9 / 2, worst 568.8 ps at SS | sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
-| Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 pass the shift simulation on the final netlist | `make final-checks`, route_v8 |
+| Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 on route_v11 and route_v8 | `make final-checks`, route_v11 and route_v8 |
 | Control outputs after reset | never unknown | 6 of 6 known on the RTL and the final netlist | `make final-checks`, route_v8 |
 | Search result after acceptance | at most 72 cycles | 70 | test=workload, `ffd78a6` |
 | Response flit to host port | at most 8 cycles | 7 | test=workload, `ffd78a6` |
