@@ -276,28 +276,157 @@ dict for {inst pins} $macro_pins {
 detailed_placement
 estimate_parasitics -placement
 
-# Move each buffer to the source that its measured delay calls for
-# The buffer and its wire to one or two 25 fF clock pins take 50 ps to
-# 85 ps at SS, so the delay is measured on the first hookup and the source
-# picked again, with delay buffers for what is left over.
+# Feed each macro buffer through a chain of repeaters from its source
+# On the routed layout of runs/route_v11.rst the source of the context
+# macro's buffer lay 177 um away, and the buffer's stage took 121.5 ps at FF
+# once extracted against 74.8 ps on placed estimates: the macro was clocked
+# 19 ps after the mean register and its inputs missed hold by 35.2 ps. No
+# clock wire towards a macro is now longer than macro_segment um: a source
+# farther away feeds the buffer through repeaters spaced along the path
+# (across first, then along the macro's pin edge), so that each stage is a
+# short wire whose delay the estimate holds. The repeaters count towards the
+# delay steps that bring the macro to its target. The buffer's own stage
+# (its delay and the wire to the pins) is measured on the first hookup, and
+# after the chains are built each macro's arrival is measured again; a
+# macro more than half a step off its target is built again, in up to
+# three passes, with the error of each source that it has tried kept as
+# that source's offset. On the placement of ef5b893 an error taken into the
+# stage delay alone swung two prefix macros between two sources, and they
+# stayed 20 ps and 24 ps late.
+set macro_segment 40.0
+proc pin_arrival {inst_name pin_name} {
+    sta::worst_slack_cmd max
+    set pin [get_pins $inst_name/$pin_name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [expr {[dict get $times clk fast] * 1e12}]
+}
+proc chain_plan {sources buffer stage wanted offsets} {
+    global macro_segment macro_step dbu
+    lassign [$buffer getLocation] bx by
+    set best ""
+    set best_cost 0
+    foreach candidate $sources {
+        lassign $candidate source arrival
+        lassign [$source getLocation] sx sy
+        set distance [expr {(abs($sx - $bx) + abs($sy - $by)) / double($dbu)}]
+        set least [expr {max(0, int(ceil($distance / $macro_segment)) - 1)}]
+        set offset [expr {[dict exists $offsets [$source getName]] ? [dict get $offsets [$source getName]] : 0.0}]
+        set count [expr {max($least, int(floor(($wanted - $stage - $offset - $arrival) / $macro_step + 0.5)))}]
+        set estimate [expr {$arrival + $stage + $offset + $count * $macro_step}]
+        set late [expr {max(0.0, $estimate - $wanted - $macro_step / 2.0)}]
+        set cost [expr {$distance + 4.0 * abs($wanted - $estimate) + 1000.0 * $late}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best [list $source $arrival $count $estimate]
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+proc build_chain {buffer source count} {
+    global balance_buffers
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    lassign [$source getLocation] sx sy
+    lassign [$buffer getLocation] bx by
+    set across [expr {abs($bx - $sx)}]
+    set total [expr {$across + abs($by - $sy)}]
+    set net [[$source findITerm Y] getNet]
+    set chain {}
+    for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$total * $step / double($count + 1)}]
+        if {$along <= $across} {
+            set x [expr {round($sx + ($bx > $sx ? 1 : -1) * $along)}]
+            set y $sy
+        } else {
+            set x $bx
+            set y [expr {round($sy + ($by > $sy ? 1 : -1) * ($along - $across))}]
+        }
+        set repeater [odb::dbInst_create $block $master clkdelay_$balance_buffers]
+        set next [odb::dbNet_create $block clkdelay_net_$balance_buffers]
+        $next setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $next
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        lappend chain $repeater $next
+        set net $next
+        incr balance_buffers
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    return $chain
+}
+proc remove_chain {buffer chain source} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    foreach {repeater net} $chain {
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $net
+    }
+    $input connect [[$source findITerm Y] getNet]
+}
+set macro_chain [dict create]
+set macro_offsets [dict create]
 dict for {inst entry} $macro_buffer {
     lassign $entry buffer source arrival
     set pins [dict get $macro_pins $inst]
-    set delay [expr {[macro_arrival [lindex $pins 0]] - $arrival}]
-    lassign [[lindex $pins 0] getAvgXY] found x y
-    lassign [pick_source $sources $x $y [expr {$macro_target - $delay}]] source arrival
+    set stage [expr {[macro_arrival [lindex $pins 0]] - [pin_arrival [$buffer getName] A]}]
+    lassign [chain_plan $sources $buffer $stage $macro_target {}] source arrival count estimate
     set input [$buffer findITerm A]
     $input disconnect
     $input connect [[$source findITerm Y] getNet]
-    set count [expr {int(floor(($macro_target - $delay - $arrival) / $macro_step + 0.5))}]
-    if {$count > 0} {
-        delay_pin [$buffer getName] A $count BUFx12_ASAP7_75t_L
-    }
-    puts [format "CTS %s on %s from %s at %.1f ps, buffer delay %.1f ps, %d delay buffers" [$inst getName] \
-        [$buffer getName] [$source getName] $arrival $delay $count]
+    dict set macro_chain $inst [list $buffer $source $stage [build_chain $buffer $source $count]]
+    dict set macro_offsets $inst {}
 }
-detailed_placement
+detailed_placement -max_displacement {100 50}
 estimate_parasitics -placement
+set rebuilt 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set rebuild {}
+    dict for {inst entry} $macro_chain {
+        lassign $entry buffer source stage chain
+        set pins [dict get $macro_pins $inst]
+        set count [expr {[llength $chain] / 2}]
+        set offsets [dict get $macro_offsets $inst]
+        set name [$source getName]
+        set measured [macro_arrival [lindex $pins 0]]
+        dict set offsets $name [expr {$measured - ([output_arrival $source fast] + $stage + $count * $macro_step)}]
+        dict set macro_offsets $inst $offsets
+        if {abs($measured - $macro_target) > $macro_step / 2.0} {
+            lappend rebuild $inst
+        }
+    }
+    puts "CTS macro clock pass $pass: [llength $rebuild] macros more than half a step off their target"
+    if {![llength $rebuild]} {
+        break
+    }
+    foreach inst $rebuild {
+        lassign [dict get $macro_chain $inst] buffer source stage chain
+        remove_chain $buffer $chain $source
+        lassign [chain_plan $sources $buffer $stage $macro_target [dict get $macro_offsets $inst]] source arrival count estimate
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [[$source findITerm Y] getNet]
+        dict set macro_chain $inst [list $buffer $source $stage [build_chain $buffer $source $count]]
+    }
+    incr rebuilt [llength $rebuild]
+    detailed_placement -max_displacement {100 50}
+    estimate_parasitics -placement
+}
+figure "macro clock chains built again" $rebuilt
+set repeaters 0
+dict for {inst entry} $macro_chain {
+    lassign $entry buffer source stage chain
+    set pins [dict get $macro_pins $inst]
+    incr repeaters [expr {[llength $chain] / 2}]
+    lassign [$source getLocation] sx sy
+    lassign [$buffer getLocation] bx by
+    puts [format "CTS %s on %s from %s (%.0f um) with %d repeaters, stage %.1f ps, arrival %.1f ps for a target of %.1f ps" \
+        [$inst getName] [$buffer getName] [$source getName] [expr {(abs($sx - $bx) + abs($sy - $by)) / double($dbu)}] \
+        [expr {[llength $chain] / 2}] $stage [macro_arrival [lindex $pins 0]] $macro_target]
+}
+figure "macro clock repeaters" $repeaters
 
 # Count the scan inputs that miss hold at FF
 proc scan_hold_misses {} {
