@@ -210,3 +210,83 @@ proc read_routed_parasitics {tag} {
     read_spef -corner slow $build/reports/eco_$tag.spef
     read_spef -corner fast $build/reports/eco_$tag.spef
 }
+
+# Hang registers that sit far from a branch net of the tree on a leaf
+# The spare flop spare_200_sdfh hung on a branch net of the tree 104 um from
+# its driver on the routed layout of runs/route_v11.rst, and its clock pin
+# saw 100.1 ps of slew at TT against 60 ps. A register on a clock net that
+# also drives leaf buffers (buffers whose loads are all registers), and that
+# lies more than limit um (Manhattan) from the net's driver, moves to the
+# output of the nearest such leaf buffer if that buffer is nearer. Both
+# nets go into the global dict eco_nets. Returns the number moved.
+proc hang_far_registers {limit} {
+    global eco_nets
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set registers {}
+        set leaves {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[regexp {^(SDF|DFF)} $master]} {
+                lappend registers $iterm
+            } elseif {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output eq "NULL"} {
+                    continue
+                }
+                set leaf 1
+                foreach sink [$output getITerms] {
+                    if {![$sink isOutputSignal] && ![regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} {
+                        set leaf 0
+                        break
+                    }
+                }
+                if {$leaf} {
+                    lappend leaves $inst
+                }
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $leaves]} {
+            continue
+        }
+        lassign [centre_of [$driver getBBox]] dx dy
+        foreach iterm $registers {
+            lassign [centre_of [[$iterm getInst] getBBox]] x y
+            set far [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$far <= $limit * $dbu} {
+                continue
+            }
+            set best ""
+            set best_distance $far
+            foreach leaf $leaves {
+                lassign [centre_of [$leaf getBBox]] lx ly
+                set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+                if {$distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                continue
+            }
+            set target [[$best findITerm Y] getNet]
+            $iterm disconnect
+            $iterm connect $target
+            dict set eco_nets [$net getName] 1
+            dict set eco_nets [$target getName] 1
+            puts [format "ROUTE moved the clock of %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+                [$driver getName] [expr {$far / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+            incr moved
+        }
+    }
+    return $moved
+}

@@ -43,6 +43,7 @@ figure "cells after the test trunk repair" [count_cells]
 source flow/eco_procs.tcl
 set eco_nets [dict create]
 figure "leaf clock buffers moved to their registers" [centre_far_clock_buffers 30.0]
+figure "registers moved from branch nets to leaves" [hang_far_registers 30.0]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -73,6 +74,26 @@ figure "WNS setup slow at global route (ps)" [format %.1f [worst_slack max slow]
 figure "TNS setup slow at global route (ps)" [format %.0f [total_negative_slack max slow]]
 figure "WNS hold fast at global route (ps)" [format %.1f [worst_slack min fast]]
 figure "TNS hold fast at global route (ps)" [format %.0f [total_negative_slack min fast]]
+# Count the macro input pins under a hold slack at FF
+# Review finding B2 asks for macro clocks early enough that their inputs
+# need no hold cell; the count is taken on the global routes before and
+# after the repair.
+proc macro_hold_misses {limit} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input"]
+    sta::redirect_string_begin
+    report_checks -path_delay min -scenes fast -to $pins -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $limit -format end
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach line [split $text \n] {
+        if {[regexp {^\S+/\S+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+} $line]} {
+            incr count
+        }
+    }
+    return $count
+}
+figure "macro inputs under 0 ps hold at FF at global route" [macro_hold_misses 0]
+figure "macro inputs under 10 ps hold at FF at global route" [macro_hold_misses 10]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_hold_paths.txt
 
@@ -115,18 +136,42 @@ proc setup_rounds {limit args} {
 setup_rounds 3
 figure "cells added by setup repair at global route" [expr {[count_cells] - $cells_before}]
 figure "WNS setup slow after setup repair at global route (ps)" [format %.1f [worst_slack max slow]]
-set cells_before [count_cells]
-free_hold_cells
-# ROUTE_HOLD_MARGIN sets another margin for a trial run.
-set hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 10}]
-figure "hold margin at global route (ps)" $hold_margin
-repair_timing -hold -hold_margin $hold_margin
-set_repair_cells
 for {set round 1} {$round <= 2} {incr round} {
     lassign [upsize_slow_drivers] upsized left
     figure "drivers upsized for slew, round $round" $upsized
     figure "slew drivers left, round $round" $left
 }
+# Repair slew and load before and after the hold repair
+# The hold repair puts its delay cell at the driver, and at the macros' read
+# data the cell then drives the whole wire: on the routed layout of
+# runs/route_v11.rst 70 of the 146 drivers over the slew limit at SS were
+# HB4xp67 hold cells beside the prefix macros driving loads 75 um away (up to
+# 671.1 ps against 320 ps), and two of them were over their capacitance
+# limit. With the delay cells barred again after the hold repair,
+# repair_design splits such nets with buffers; the margins leave room for
+# the routed wires, which load a net more than its global route estimates.
+# Sizing moves hold too: on the global routes of the tree of 63d1a46, hold
+# at FF was +10.0 ps after the hold repair and -22.5 ps after the upsizing
+# and slew repair that followed it. So the drivers are upsized and the slew
+# repaired before the hold repair, and a second hold repair follows the
+# slew repair of the hold cells' nets.
+# ROUTE_HOLD_MARGIN sets another margin for a trial run.
+set hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 10}]
+figure "hold margin at global route (ps)" $hold_margin
+set design_added 0
+set hold_added 0
+foreach pass {1 2} {
+    set cells_before_design [count_cells]
+    repair_design -slew_margin 15 -cap_margin 15
+    incr design_added [expr {[count_cells] - $cells_before_design}]
+    figure "WNS hold fast after slew repair $pass (ps)" [format %.1f [worst_slack min fast]]
+    set cells_before_hold [count_cells]
+    free_hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_repair_cells
+    incr hold_added [expr {[count_cells] - $cells_before_hold}]
+}
+figure "cells added by slew repair at global route" $design_added
 setup_rounds 1 -skip_buffering -skip_gate_cloning -skip_pin_swap
 figure "WNS setup slow after sizing at global route (ps)" [format %.1f [worst_slack max slow]]
 # The hold buffers at the macros' pin edges and in the strip beside the
@@ -139,13 +184,14 @@ if {[catch {global_route -end_incremental -congestion_report_file $build/reports
     write_db $build/7_1_groute_failed.odb
     fail "incremental global routing after hold repair left overflow: $message"
 }
-figure "hold buffers at global route" [expr {[count_cells] - $cells_before}]
+figure "hold buffers at global route" $hold_added
 estimate_parasitics -global_routing
 figure "WNS setup slow after hold repair (ps)" [format %.1f [worst_slack max slow]]
 figure "TNS setup slow after hold repair (ps)" [format %.0f [total_negative_slack max slow]]
 figure "WNS hold fast after hold repair (ps)" [format %.1f [worst_slack min fast]]
 figure "TNS hold fast after hold repair (ps)" [format %.0f [total_negative_slack min fast]]
 figure "WNS hold slow after hold repair (ps)" [format %.1f [worst_slack min slow]]
+figure "macro inputs under 0 ps hold at FF after repair" [macro_hold_misses 0]
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/groute_hold_repaired_paths.txt
 
 # Repair antennas
