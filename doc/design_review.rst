@@ -164,7 +164,16 @@ is marked as not run yet.
        data. From ``ef5b893`` the tree aims 37 ps ahead on placed
        estimates; after that tree the macros come 51.4 ps ahead at FF,
        no macro input misses hold after its repair, and the tree took
-       3,672 hold cells (``runs/groute_v11.rst``, estimated wires).
+       3,672 hold cells (``runs/groute_v11.rst``, estimated wires); but on
+       the routed layout of ``runs/route_v11.rst`` one context macro, fed
+       over 177 um of unbuffered clock wire, came 19 ps after the mean
+       register and its inputs missed hold by 35.2 ps at FF. From
+       ``63d1a46`` no clock wire towards a macro is longer than 40 um and
+       each macro's arrival is measured and rebuilt: the macros arrive
+       within 7.6 ps of the target at FF on placed estimates, 31 macro
+       inputs (was 177) miss hold before the tree's repair, and none is
+       under 10 ps of hold slack on the global routes before their repair
+       (``runs/route_v12.rst``). Not met while 31 inputs need hold cells.
        ``CONTEXTS`` is 6, set from synthesis at each legal value (commit
        ``9b893dd``).
    * - R1

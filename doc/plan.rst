@@ -1205,11 +1205,22 @@ that the macro sees the clock 37 ps before the mean register at FF on placed
 estimates, where its hold binds. The aim is 15 ps to 25 ps on the routed
 wires; with a placed target of 25 ps the routed macros of
 ``runs/route_v8.rst`` came only 12.7 ps ahead, so the target allows 12 ps
-for the routes (``ef5b893``). The buffer and its load take 23 ps to 126 ps at FF, so the
-stage hangs each buffer once, measures that delay, and then picks the
-nearest tree net whose arrival plus the measured delay lands closest below
-the target, with delay buffers of 17 ps for any whole step left over. Where
-no net within 200 ps of the target is early enough, the earliest serves.
+for the routes (``ef5b893``). The buffer and its load take 23 ps to 42 ps at
+FF, so the stage hangs each buffer once and measures that stage delay. No
+clock wire towards a macro is longer than 40 um (``63d1a46``): a source
+farther away feeds the buffer through ``BUFx12`` repeaters spaced along the
+path, across first and then along the macro's pin edge, and each repeater
+counts as a 17 ps step towards the target. For each macro the stage picks
+the tree net whose arrival, plus the stage delay and the steps that its
+distance and the target call for, lands nearest the target for the least
+wire, builds the chain, measures the macro's arrival, and builds it again
+in up to three passes while it is more than half a step off, keeping the
+error of each source that it tried as that source's offset. On the placement
+of ``ef5b893`` the 22 macros then arrive 314.7 ps to 329.2 ps at FF against
+a target of 322.4 ps, through 45 repeaters (``runs/route_v12.rst``).
+Without repeaters the context macro of ``runs/route_v11.rst`` was fed over
+177 um; its stage took 121.5 ps at FF once extracted against 74.8 ps on
+placed estimates, and the macro came 19 ps after the mean register.
 On the tracked floorplan the macros came 24.6 ps ahead at FF
 (``runs/place_tracks.rst``). The first tree fed every macro three buffers
 above its nearest leaf and gave only 4 ps (``runs/cts_first.rst``).
@@ -1254,11 +1265,21 @@ signals on M2 to M7 and clocks on M4 to M7. M1 carries only cell pins and
 rails. Global routing keeps half of M2's tracks and a quarter of those of
 M3 to M7 for the detailed router and stops the stage on any overflow, with the
 congestion in ``reports/congestion.rpt``. Repair on the global routes
-follows inside one incremental routing session (``8903cdd``): up to three
-rounds of setup repair with the stopping rule of placement, hold repair at
-both corners with a 10 ps margin, two rounds of upsizing the drivers of
-loads over the slew limit, and a last round of sizing for setup. The new
-and resized cells are legalized as far as 100 um by 50 um away, as at
+follows inside one incremental routing session (``8903cdd``, ``b48bdd7``):
+up to three rounds of setup repair with the stopping rule of placement, two
+rounds of upsizing the drivers of loads over the slew limit, then twice a
+slew and load repair (``repair_design`` with 15% margins) followed by hold
+repair at both corners with a 10 ps margin, and a last round of sizing for
+setup. The slew repair comes before the hold repair because sizing speeds
+up hold paths (on the global routes of ``63d1a46`` hold went from +10.0 ps
+to -22.5 ps when it came after), and once more after it because the hold
+cells sit at the driver and can drive a long wire: on the routed layout of
+``runs/route_v11.rst`` 70 hold cells beside the prefix macros drove loads
+75 um away at up to 671.1 ps of slew. Before global routing, a register on
+a branch net of the tree more than 30 um from its driver is moved to the
+nearest leaf buffer on that net, as the spare flop ``spare_200_sdfh`` was
+(104 um, 100.1 ps of clock-pin slew at TT on ``runs/route_v11.rst``). The
+new and resized cells are legalized as far as 100 um by 50 um away, as at
 placement, and their nets routed again. ``runs/groute_v11.rst`` gives the
 trials behind the margin: 15 ps took 2,229 cells and setup to -193.9 ps,
 and 5 ps left -20.9 ps of hold at SS. The ECO stage repairs on extracted

@@ -49,3 +49,5 @@ groute_v11_margin15_wide,ef5b893 (runs/groute_v11.rst),the same with legalizatio
 groute_v11,8903cdd (runs/groute_v11.rst),place without buffer removal; tree with macros 37 ps ahead; global route with three setup rounds; hold margin 10 ps; sizing round,-73.6,-2601,-7.1,0,,,75489
 groute_v11_margin5,8903cdd (runs/groute_v11.rst),the same with ROUTE_HOLD_MARGIN=5 (trial),-73.6,-2605,-2.0 (FF); -20.9 (SS),0,,,75087
 route_v11,8903cdd (runs/route_v11.rst),detailed route of groute_v11 (seven passes; 0 router markers); finish; whole sign-off (24 pass; open slack electrical clocks),-31.7 (func SS; outputs pass),-954 (func),-35.2 (FF); -17.2 (TT),0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12227,75511
+groute_v12_first,63d1a46 (runs/route_v12.rst),tree of 63d1a46 and global route with hold repair before the slew repair (stopped before detailed routing),-63.9,,-22.5,0,,,
+route_v12,b48bdd7 (runs/route_v12.rst),tree with macro clock chains; global route with slew repair before and after hold repair; detailed route (eight passes; 0 router markers); finish; whole sign-off (25 pass; open slack electrical clocks),-45.7 (func SS; outputs pass),-761 (func),-7.0 (FF); TT and SS pass,0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12267,75775
