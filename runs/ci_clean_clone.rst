@@ -104,3 +104,15 @@ the detailed routing of ``runs/route_v6.rst``, passed all 7 checks in
 1,487 s. The commits after it change the ECO's procedures, records, the
 README and the pending list; on the last of them sign-off's lock, design
 and early checks were run again and passed as in CI.
+
+Clone of ``bc53af1``
+--------------------
+
+A clean clone of ``bc53af1`` with the test command run as CI runs it
+(``env -i`` with PATH, PYTHON_EXE and FLOW_HOME kept and an empty HOME,
+``bash .ci/run``), after the sign-off of ``runs/route_v12.rst`` and with
+nothing else running, passed all 7 checks in 19.6 minutes. A first clone
+of ``b48bdd7`` started beside the detailed route of ``runs/route_v12.rst``
+was stopped after 19 minutes with 4 GB of memory left free, so that the
+router would not run out; it has no result. The commit after ``bc53af1``
+adds only this record.
