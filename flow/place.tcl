@@ -388,6 +388,107 @@ proc buffer_ports_at_pins {skip_buffered} {
 }
 puts "PLACE buffered [buffer_ports_at_pins 0] ports at their pins"
 
+# Drive every wide data net through a two-level tree of buffers
+# Left to repair_design, a net of several hundred loads is strung into a
+# chain: on route_v12 the u_merge.enter_word[0] select (878 loads) reached
+# its loads through seven BUFx16f load_slew buffers, 0.63 to 0.94 ns, and
+# set the worst setup path at SS. Here the loads of a net with 128 or more
+# of them are grouped by 20 um squares, split into strips of at most 32
+# loads, each behind one BUFx4 at its centre; where that leaves more than
+# 12 such buffers, these are grouped again by 60 um squares, at most 16 a
+# group, behind a BUFx8. repair_design then sizes the tree. Clock, scan
+# enable and tie nets are left out.
+proc buffer_group {net master size limit tag} {
+    global block dbu
+    set bin [expr {round($size * $dbu)}]
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            dict lappend groups [expr {$x / $bin}],[expr {$y / $bin}] [list $iterm $x $y]
+        }
+    }
+    # Split a crowded square into strips of at most $limit loads
+    set chunks {}
+    dict for {key members} $groups {
+        set members [lsort -integer -index 1 $members]
+        set pieces [expr {([llength $members] + $limit - 1) / $limit}]
+        set size_piece [expr {([llength $members] + $pieces - 1) / $pieces}]
+        for {set first 0} {$first < [llength $members]} {incr first $size_piece} {
+            lappend chunks [lrange $members $first [expr {$first + $size_piece - 1}]]
+        }
+    }
+    set count 0
+    foreach members $chunks {
+        set name ${tag}_$count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+        set leaf [odb::dbNet_create $block $name]
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member iterm x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    return $count
+}
+proc load_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+set wide_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
+        || [string match scan_enable* [$net getName]]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {$driver eq "" || [regexp {^(TIE|ICG)} $driver] || [load_count $net] < 128} {
+        continue
+    }
+    lappend wide_nets $net
+}
+set wide_file [open $build/reports/wide_nets.txt w]
+set wide_index 0
+set wide_leaves 0
+set wide_trunks 0
+foreach net $wide_nets {
+    set loads [load_count $net]
+    set leaves [buffer_group $net BUFx4_ASAP7_75t_R 20.0 32 fanout${wide_index}_leaf]
+    set trunks 0
+    if {$leaves > 12} {
+        set trunks [buffer_group $net BUFx8_ASAP7_75t_R 60.0 16 fanout${wide_index}_trunk]
+    }
+    puts $wide_file [format "%s %d loads, %d leaf and %d trunk buffers" [$net getName] $loads $leaves $trunks]
+    incr wide_index
+    incr wide_leaves $leaves
+    incr wide_trunks $trunks
+}
+close $wide_file
+global_connect
+puts "PLACE buffered $wide_index nets of 128 loads or more through $wide_leaves leaf and $wide_trunks trunk buffers"
+
 # Legalize, then repair slew, load and setup at SS
 # The strip between the header context and the notch is crowded, so a cell
 # may have to move further than the default 27 um to find a site.
