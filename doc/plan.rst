@@ -1315,6 +1315,10 @@ are empty in the GDS and are black boxes to the decks.
      - ``flow/route.tcl``
      - ``7_1_groute.odb``, ``7_route.odb``, ``route.guide``,
        ``reports/route_summary.txt``, ``reports/route_drc.rpt``
+   * - ``eco-vt``
+     - ``flow/eco_vt.tcl``
+     - ``8_vt.odb``, ``reports/eco_vt_summary.txt``,
+       ``reports/eco_vt_swaps.txt``
    * - ``finish``
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
@@ -1335,6 +1339,22 @@ that in detail in a session of its own (``DETAIL_STAGE=eco``) into
 extracted wires. Keeping the other nets' wires failed in every form tried
 on the layout of flow ``5cce18f`` (runs/route_v8.rst), so the ECO costs a
 whole detailed route.
+
+``flow/eco_vt.tcl`` (``make eco-vt``) is the threshold-swap ECO, which
+``make finish`` runs by default (``FINISH_FROM=8_vt``). It reads
+``7_route.odb``, extracts the routed wires as ``flow/eco.tcl`` does, and
+swaps cells between the L, R and SL flavours, which share footprint and
+pins, so that no wire changes. Setup paths under +3 ps at SS get their
+cells one step faster, from the endpoint back, where every path through
+the cell keeps 5 ps of hold at FF; hold paths under +5 ps at FF get theirs
+one step slower where every path through the cell keeps 10 ps of setup at
+SS; port registers more than 40 ps from the mean register latency at SS
+get the buffers above them, up to the first clock gate, swapped towards
+the mean while the block's worst setup and hold hold; and the drivers of
+loads over the slew limit at SS go one step faster. A swap that does not
+pay is undone. Every swap is listed in ``reports/eco_vt_swaps.txt`` and
+the figures in ``reports/eco_vt_summary.txt``; the stage writes
+``8_vt.odb``.
 
 The rules are in ``flow/backend.mk``. They read ``place.odb`` from the same
 build folder as the stages before them and take the FF Liberty files from the
@@ -1386,6 +1406,17 @@ setup repair at SS. Timing-driven global placement is not used, because its
 first internal repair stalled for over 15 minutes on this netlist.
 ``scan_enable`` reaches every flop, so it gets one ``BUFx4`` for each 20 um
 square of its loads before ``repair_design`` runs.
+
+Every other data net with 128 loads or more (34 nets on RTL ``4d288e4``,
+clock, tie and ``scan_enable`` nets apart) gets a two-level tree before
+``repair_design`` (``c3909d2``): its loads are grouped by 20 um squares,
+each square split into strips of at most 32 loads behind one ``BUFx4``
+at their centre, and where more than 12 such buffers result they are
+grouped again by 60 um squares, at most 16 a group, behind a ``BUFx8``.
+``reports/wide_nets.txt`` lists each net with its buffers. Left to
+``repair_design``, the 878 loads of ``u_merge.enter_word[0]`` were strung
+into a chain of seven ``BUFx16f`` buffers, which took 0.63 to 0.94 ns and
+set the worst setup path at SS on ``runs/route_v12.rst``.
 
 Setup repair runs in rounds. Each round works on the worst tenth of the
 failing endpoints, and repair stops when a round gains less than 5 ps of

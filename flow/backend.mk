@@ -36,11 +36,22 @@ global-route: $(BUILD_DIR)/7_route.inputs $(BUILD_DIR)/6_cts.odb | $(SS_LIBS) $(
 detail-route: | $(SS_LIBS) $(FF_LIBS)
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) -log $(BUILD_DIR)/logs/7_2_detail_route.log flow/detail_route.tcl
 
-# FINISH_FROM names the checkpoint that is finished: 7_route (the default)
-# finishes the routed layout as it is, and 8_eco the layout after the timing
-# ECO. The ECO's detailed routing does not yet complete on the full layout
-# (runs/route_v8.rst), so make signoff finishes the routed layout.
-FINISH_FROM   ?= 7_route
+# Threshold-swap ECO on the routed layout (flow/eco_vt.tcl)
+# Cells swap between the L, R and SL flavours, which share footprint and
+# pins, so no wire changes; the stage extracts the routed wires itself.
+.PHONY: eco-vt
+eco-vt: $(BUILD_DIR)/8_vt.odb
+$(BUILD_DIR)/8_vt.inputs: flow/eco_vt.tcl flow/eco_procs.tcl flow/clock_balance.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
+	$(record_inputs)
+$(BUILD_DIR)/8_vt.odb: $(BUILD_DIR)/8_vt.inputs $(BUILD_DIR)/7_route.odb | $(SS_LIBS) $(FF_LIBS)
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_vt.log flow/eco_vt.tcl
+
+# FINISH_FROM names the checkpoint that is finished: 8_vt (the default)
+# finishes the layout after the threshold-swap ECO, 7_route the routed
+# layout as it is, and 8_eco the layout after the rerouting timing ECO,
+# whose detailed routing does not yet complete on the full layout
+# (runs/route_v8.rst, runs/eco_v9.rst).
+FINISH_FROM   ?= 8_vt
 export FINISH_FROM
 finish: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.inputs: flow/finish.tcl flow/corners.tcl FORCE
