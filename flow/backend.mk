@@ -41,10 +41,11 @@ detail-route: | $(SS_LIBS) $(FF_LIBS)
 # pins, so no wire changes; the stage extracts the routed wires itself.
 .PHONY: eco-vt
 eco-vt: $(BUILD_DIR)/8_vt.odb
-$(BUILD_DIR)/8_vt.inputs: flow/eco_vt.tcl flow/eco_procs.tcl flow/clock_balance.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
+$(BUILD_DIR)/8_vt.inputs: flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_procs.tcl flow/clock_balance.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
 	$(record_inputs)
 $(BUILD_DIR)/8_vt.odb: $(BUILD_DIR)/8_vt.inputs $(BUILD_DIR)/7_route.odb | $(SS_LIBS) $(FF_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_vt.log flow/eco_vt.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_vt_apply.log flow/eco_vt_apply.tcl
 
 # FINISH_FROM names the checkpoint that is finished: 8_vt (the default)
 # finishes the layout after the threshold-swap ECO, 7_route the routed

@@ -2,8 +2,10 @@
 # The last setup, hold and slew misses of the routed layout are repaired by
 # swapping cells between the L, R and SL threshold flavours of ASAP7. The
 # three flavours of a cell share one footprint and the same pin shapes, so
-# no wire moves and the layout needs only a new GDS: the stage writes
-# 8_vt.odb, which the finishing stage reads with FINISH_FROM=8_vt. Cells
+# no wire moves and the layout needs only a new GDS: the stage writes the
+# swaps to reports/eco_vt_masters.txt, flow/eco_vt_apply.tcl applies them
+# to 7_route.odb as 8_vt.odb, and the finishing stage reads that
+# (FINISH_FROM=8_vt, the default). Cells
 # are not added, moved or resized; a miss that no swap repairs is left and
 # reported.
 # Wires: SPEF_DIR may name sign-off's parasitics folder (SS.spef and
@@ -27,6 +29,10 @@ if {$eco_from ne "place"} {
 read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set start [clock seconds]
+set original [dict create]
+foreach inst [$block getInsts] {
+    dict set original [$inst getName] [[$inst getMaster] getName]
+}
 if {$eco_from eq "place"} {
     estimate_parasitics -placement
 } else {
@@ -465,5 +471,20 @@ if {$eco_from eq "place"} {
     write_figures $build/reports/eco_vt_trial_summary.txt
     exit
 }
-write_db $build/8_vt.odb
+# Write the swaps that stand, for flow/eco_vt_apply.tcl
+# The database of this session is not written: the extraction rewrote its
+# wires, and the GDS of a database written here lacked 14 M2 shapes of it
+# (sign-off's lvs, gds/wires). The swaps are applied to the routed
+# database in a session of their own.
+set masters [open $build/reports/eco_vt_masters.txt w]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[dict get $original [$inst getName]] ne $name} {
+        puts $masters [list [$inst getName] $name]
+        incr changed
+    }
+}
+close $masters
+figure "cells with a new flavour" $changed
 write_figures $build/reports/eco_vt_summary.txt
