@@ -173,7 +173,10 @@ is marked as not run yet.
        within 7.6 ps of the target at FF on placed estimates, 31 macro
        inputs (was 177) miss hold before the tree's repair, and none is
        under 10 ps of hold slack on the global routes before their repair
-       (``runs/route_v12.rst``). Not met while 31 inputs need hold cells.
+       (``runs/route_v12.rst``). The layout built again with the flow of
+       ``48887bc`` has the same tree and the same 31 inputs; once routed
+       no macro input misses hold at any corner in sign-off
+       (``runs/route_v13.rst``). Not met while 31 inputs need hold cells.
        ``CONTEXTS`` is 6, set from synthesis at each legal value (commit
        ``9b893dd``).
    * - R1

@@ -1317,8 +1317,9 @@ are empty in the GDS and are black boxes to the decks.
        ``reports/route_summary.txt``, ``reports/route_drc.rpt``
    * - ``eco-vt``
      - ``flow/eco_vt.tcl``
-     - ``8_vt.odb``, ``reports/eco_vt_summary.txt``,
-       ``reports/eco_vt_swaps.txt``
+     - ``8_vt.odb`` (by ``flow/eco_vt_apply.tcl``),
+       ``reports/eco_vt_summary.txt``, ``reports/eco_vt_swaps.txt``,
+       ``reports/eco_vt_masters.txt``
    * - ``finish``
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
@@ -1353,8 +1354,12 @@ get the buffers above them, up to the first clock gate, swapped towards
 the mean while the block's worst setup and hold hold; and the drivers of
 loads over the slew limit at SS go one step faster. A swap that does not
 pay is undone. Every swap is listed in ``reports/eco_vt_swaps.txt`` and
-the figures in ``reports/eco_vt_summary.txt``; the stage writes
-``8_vt.odb``.
+the figures in ``reports/eco_vt_summary.txt``. The swaps that stand go to
+``reports/eco_vt_masters.txt``, and ``flow/eco_vt_apply.tcl`` applies
+them to ``7_route.odb`` in a session of its own and writes ``8_vt.odb``:
+the extraction rewrites the wires of its session's database and drops
+their patches, and a layout finished from that database failed sign-off's
+lvs and drc (``runs/route_v13.rst``).
 
 The rules are in ``flow/backend.mk``. They read ``place.odb`` from the same
 build folder as the stages before them and take the FF Liberty files from the

@@ -51,3 +51,6 @@ groute_v11_margin5,8903cdd (runs/groute_v11.rst),the same with ROUTE_HOLD_MARGIN
 route_v11,8903cdd (runs/route_v11.rst),detailed route of groute_v11 (seven passes; 0 router markers); finish; whole sign-off (24 pass; open slack electrical clocks),-31.7 (func SS; outputs pass),-954 (func),-35.2 (FF); -17.2 (TT),0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12227,75511
 groute_v12_first,63d1a46 (runs/route_v12.rst),tree of 63d1a46 and global route with hold repair before the slew repair (stopped before detailed routing),-63.9,,-22.5,0,,,
 route_v12,b48bdd7 (runs/route_v12.rst),tree with macro clock chains; global route with slew repair before and after hold repair; detailed route (eight passes; 0 router markers); finish; whole sign-off (25 pass; open slack electrical clocks),-45.7 (func SS; outputs pass),-761 (func),-7.0 (FF); TT and SS pass,0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12267,75775
+place_v13_base,055ec05 (runs/route_v13.rst),placement of RTL 4d288e4 without the wide-net trees (comparison),-1.5,-2,,,,10489,65956
+route_v13_first,b3a9b81 (runs/route_v13.rst),place with wide-net trees; tree; route (eight passes; 0 router markers); threshold-swap ECO written from its extraction session; whole sign-off not recorded (lvs drc routing fail on dropped patches),-24.0 (func SS),-284 (func),-5.3 (FF),0,14 shapes missing from the GDS; 4705 corner-spacing markers on M3,12181,
+route_v13,48887bc (runs/route_v13.rst),place with wide-net trees; tree; route (eight passes; 0 router markers); threshold-swap ECO applied to the routed database (119 cells); finish; whole sign-off (26 pass; open slack electrical),-24.0 (func SS; outputs pass),-284 (func),-5.3 (FF); TT and SS pass,0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12181,75577
