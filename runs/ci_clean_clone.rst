@@ -116,3 +116,13 @@ of ``b48bdd7`` started beside the detailed route of ``runs/route_v12.rst``
 was stopped after 19 minutes with 4 GB of memory left free, so that the
 router would not run out; it has no result. The commit after ``bc53af1``
 adds only this record.
+
+Clone of ``a8c994e``
+--------------------
+
+A clean clone of ``a8c994e`` with the test command run as CI runs it
+(``env -i`` with PATH, PYTHON_EXE and FLOW_HOME kept and an empty HOME,
+``bash .ci/run``), after the sign-off of ``runs/route_v13.rst`` and with
+nothing else running, passed all 7 checks in 15.5 minutes, the placement
+with the wide-net trees of ``c3909d2`` among them. The commit after
+``a8c994e`` adds only this record.
