@@ -1320,6 +1320,12 @@ are empty in the GDS and are black boxes to the decks.
      - ``8_vt.odb`` (by ``flow/eco_vt_apply.tcl``),
        ``reports/eco_vt_summary.txt``, ``reports/eco_vt_swaps.txt``,
        ``reports/eco_vt_masters.txt``
+   * - ``eco-wire``
+     - ``flow/eco_wire.tcl``, ``flow/eco_wire_edits.tcl``,
+       ``flow/eco_wire_report.tcl``
+     - ``8_wire.odb``, ``reports/eco_wire_summary.txt``,
+       ``reports/eco_wire_edits.txt``, ``reports/eco_wire_drc.rpt``,
+       ``reports/eco_wire_setup.txt``, ``reports/eco_wire_hold.txt``
    * - ``finish``
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
@@ -1360,6 +1366,29 @@ them to ``7_route.odb`` in a session of its own and writes ``8_vt.odb``:
 the extraction rewrites the wires of its session's database and drops
 their patches, and a layout finished from that database failed sign-off's
 lvs and drc (``runs/route_v13.rst``).
+
+``flow/eco_wire.tcl`` (``make eco-wire``) is the rewiring ECO, which
+``make finish FINISH_FROM=8_wire`` finishes; it starts from the
+threshold-swap ECO's layout. It reads ``8_vt.odb`` and applies the edits of
+``flow/eco_wire_edits.tcl``, which belong to one netlist: a buffer that
+only adds delay on a failing path is taken out and its loads join its
+input net, a load moves to an earlier buffer of the same signal, and a
+spare cell of the clusters of ``flow/place.tcl`` is taken off its tie net
+and put in a wire as delay or drive. Each edit names the driver that it
+expects, and the stage stops on the first that does not match. The sites
+of removed cells are filled, the wires of the changed nets are taken out,
+and these nets alone are routed again, globally (``global_route
+-start_incremental`` and ``-end_incremental``, with the routing stage's
+settings) and in detail, where the router keeps every other wire. Where
+the router stops on DRT-1231 (a pin without access point) on a net that
+no edit touched, that net's wire is taken out too and the router runs
+again, four times at most; nets known to need it are listed in the edits
+file (``reroute_net_of``). ``ECO_ITER`` caps the router's passes (1 by
+default, which ran passes 0 and 1). The layout is written with whatever
+markers the router leaves, as the routing stage writes its own, for
+sign-off's drc and routing checks to judge, and
+``flow/eco_wire_report.tcl`` times it on its own extraction. Every edit is
+listed in ``reports/eco_wire_edits.txt``.
 
 The rules are in ``flow/backend.mk``. They read ``place.odb`` from the same
 build folder as the stages before them and take the FF Liberty files from the

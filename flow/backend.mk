@@ -47,8 +47,21 @@ $(BUILD_DIR)/8_vt.odb: $(BUILD_DIR)/8_vt.inputs $(BUILD_DIR)/7_route.odb | $(SS_
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_vt.log flow/eco_vt.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_vt_apply.log flow/eco_vt_apply.tcl
 
+# Rewiring ECO on the routed layout (flow/eco_wire.tcl)
+# The edits of flow/eco_wire_edits.tcl take buffers out of failing paths
+# and connect spare cells; only the changed nets are routed again, and
+# flow/eco_wire_report.tcl times the result on its own extraction.
+.PHONY: eco-wire
+eco-wire: $(BUILD_DIR)/8_wire.odb
+$(BUILD_DIR)/8_wire.inputs: flow/eco_wire.tcl flow/eco_wire_edits.tcl flow/eco_wire_report.tcl flow/eco_procs.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
+	$(record_inputs)
+$(BUILD_DIR)/8_wire.odb: $(BUILD_DIR)/8_wire.inputs $(BUILD_DIR)/8_vt.odb | $(SS_LIBS) $(FF_LIBS)
+	ECO_ITER=$(ECO_ITER) $(OPENROAD) -log $(BUILD_DIR)/logs/8_wire.log flow/eco_wire.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_wire_report.log flow/eco_wire_report.tcl
+
 # FINISH_FROM names the checkpoint that is finished: 8_vt (the default)
-# finishes the layout after the threshold-swap ECO, 7_route the routed
+# finishes the layout after the threshold-swap ECO, 8_wire the layout after
+# the rewiring ECO (runs/eco_wire_v13.rst), 7_route the routed
 # layout as it is, and 8_eco the layout after the rerouting timing ECO,
 # whose detailed routing does not yet complete on the full layout
 # (runs/route_v8.rst, runs/eco_v9.rst).

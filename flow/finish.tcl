@@ -1,14 +1,15 @@
 # Larimar-UMH finishing
 source flow/corners.tcl
 
-# The layout after the threshold-swap ECO (the default), the routed layout
-# as it is, or the rerouting timing ECO's checkpoint
+# The layout after the threshold-swap ECO (the default), after the
+# rewiring ECO, the routed layout as it is, or the rerouting timing ECO's
+# checkpoint
 set finish_from 8_vt
 if {[info exists ::env(FINISH_FROM)] && $::env(FINISH_FROM) ne ""} {
     set finish_from $::env(FINISH_FROM)
 }
-if {$finish_from ni {8_vt 8_eco 7_route}} {
-    fail "FINISH_FROM is $finish_from, not 8_vt, 8_eco or 7_route"
+if {$finish_from ni {8_wire 8_vt 8_eco 7_route}} {
+    fail "FINISH_FROM is $finish_from, not 8_wire, 8_vt, 8_eco or 7_route"
 }
 puts "FINISH from $finish_from.odb"
 read_db $build/$finish_from.odb

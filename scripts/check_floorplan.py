@@ -340,20 +340,34 @@ def main():
                  "top layer M%s in the flow" % (max(layers) if layers else "?"))
 
     # Scan chains, followed through the buffers and inverters that repair adds
+    # and through any other gate whose inputs are all on the chain's net or
+    # tied off, such as a spare AO22 that an ECO puts in a chain as delay
     masters = {name: entry[0] for name, entry in {**cells, **spares}.items()}
     scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
     loads = {}
     outputs = {}
+    inputs_of = {}
+    tie_nets = set()
     port_net = design.get("pin_nets", {})
     for net, terminals in design["nets"].items():
         for owner, pin in terminals:
             owner = owner.replace("\\", "")
             if owner == "PIN":
                 continue
+            elif masters.get(owner, "").startswith(("TIELO", "TIEHI")):
+                tie_nets.add(net)
             elif pin in ("QN", "Y"):
                 outputs[owner] = net
             else:
                 loads.setdefault(net, []).append((owner, pin))
+                inputs_of.setdefault(owner, []).append(net)
+
+    def passes_through(owner, net):
+        """A combinational cell whose every input is on net or tied off"""
+        master = masters.get(owner, "")
+        if owner not in outputs or re.match(r"(SDFH|DFF|ICG|DHL|DLL|TIE)", master):
+            return False
+        return all(each == net or each in tie_nets for each in inputs_of.get(owner, []))
 
     def reached(net):
         found = []
@@ -367,7 +381,7 @@ def main():
             for owner, pin in loads.get(current, []):
                 if owner in scan_flops and pin == "SI":
                     found.append(owner)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(owner, "")) and owner in outputs:
+                elif passes_through(owner, current):
                     pending.append(outputs[owner])
         return found, seen
 

@@ -74,9 +74,10 @@ crossings, hold at TT and SS, every capacitance limit and every output and
 shift-mode setup check. Two stay open in signoff/pending with their
 figures:
 
-- slack: `func` setup -24.0 ps at SS on 33 endpoints (TNS -0.28 ns), all
-  from the `event_ready` input to the `event_data` registers, whose cells
-  are all SLVT already; hold -5.3 ps at FF on one scan input
+- slack: `func` setup -24.0 ps at SS on 33 endpoints (TNS -0.28 ns), 26
+  from the `event_ready` input to the `event_data` and queue count
+  registers, whose cells are all SLVT already, and 7 (up to -4.0 ps) from
+  `u_staging.read_flits[19][0]` to the staging `head_next` registers; hold -5.3 ps at FF on one scan input
   (`spare_180_sdfh` to `u_ingress.context_word[92]`), in `func` and
   `shift`;
 - electrical: 3 pins over the 320 ps slew limit at SS (worst 338.4 ps);
@@ -138,7 +139,7 @@ figure is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, `func`, 0.943 ns | 0 at sign-off | route_v13: -24.0 ps (33 endpoints, TNS -0.28 ns, all from `event_ready`), outputs pass, +76.7 ps at TT; -24.6 ps before the ECO on its own extraction; route_v12: -45.7 ps (63 endpoints, TNS -0.76 ns), outputs pass; route_v11: -31.7 ps (68 endpoints, TNS -0.95 ns), outputs pass; routed: -39.3 ps (47 endpoints, TNS -0.40 ns), outputs -33.6 ps (54 of 805, TNS -0.79 ns); +83.6 ps at TT, +122.9 ps at FF; route_v6: -30.7 ps; -61.8 ps on the global routes, -52.4 ps on the ECO's extraction before repair; ECO layout: -39.1 ps (31 endpoints), outputs -44.9 ps (58) | sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6, `dfc28cc`; eco_v9, `842daa1` |
+| Setup at SS, `func`, 0.943 ns | 0 at sign-off | route_v13: -24.0 ps (33 endpoints, TNS -0.28 ns, 26 from `event_ready`, 7 in the staging unit), outputs pass, +76.7 ps at TT; -24.6 ps before the ECO on its own extraction; route_v12: -45.7 ps (63 endpoints, TNS -0.76 ns), outputs pass; route_v11: -31.7 ps (68 endpoints, TNS -0.95 ns), outputs pass; routed: -39.3 ps (47 endpoints, TNS -0.40 ns), outputs -33.6 ps (54 of 805, TNS -0.79 ns); +83.6 ps at TT, +122.9 ps at FF; route_v6: -30.7 ps; -61.8 ps on the global routes, -52.4 ps on the ECO's extraction before repair; ECO layout: -39.1 ps (31 endpoints), outputs -44.9 ps (58) | sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6, `dfc28cc`; eco_v9, `842daa1` |
 | Hold, `func` | 0 | route_v13: +1.4 / +2.1 / -5.3 ps at SS / TT / FF (1 scan input at FF), no macro input misses; 23 endpoints at FF before the ECO; route_v12: +2.9 / +0.5 / -7.0 ps at SS / TT / FF (5 scan inputs at FF, TNS -17 ps), no macro input misses; route_v11: -17.2 / -35.2 ps at TT / FF (20 and 77 endpoints, context macros' chip enable), SS passes; routed: +4.5 / -1.4 / -10.9 ps at SS / TT / FF (1 endpoint at TT, 61 at FF, TNS -0.25 ns); route_v6: -45.1 ps at FF; ECO layout: +11.4 / +5.7 / -13.2 ps (22 endpoints at FF, TNS -0.09 ns) | sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
 | Setup and hold in `shift` | 0 | route_v13: setup +731.6 ps at SS, hold as in `func`; route_v12: setup +733.9 ps at SS, hold as in `func`; routed: setup +770.9 ps at SS (the resets bounded by the shift period, `a01aefa`), hold as in `func`; route_v6: -660 ps from `rst_n` | sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v8, `5cce18f` |
 | Hold cells | no buffer on each macro input | route_v13: 4,268 after the tree (31 macro inputs missing hold before its repair, 0 after), 178 more on the global routes; route_v12: 4,280 after the tree (31 macro inputs missing hold before its repair, 0 after), 437 more on the global routes; 4,900 after the tree (0 macro inputs missing hold after its repair, 304 before), 170 more on the global routes | route_v13, `48887bc`; route_v12, `b48bdd7`; cts_v8, `7efc200`; groute_v8, `5cce18f` |
@@ -182,6 +183,7 @@ the long stamp-wrap run passes (`scripts/run_bench.sh --long`).
 | `make global-route` | The routing stage up to its global route checkpoint, to judge a change before detailed routing |
 | `make detail-route` | Detailed routing alone from the global route checkpoint; `ROUTE_END_ITER=N` caps the router's passes |
 | `make eco-vt` | Threshold-swap ECO on the routed layout: cells move between the L, R and SL flavours for setup at SS, hold at FF, port register clocks and slew, on the stage's own extraction, and the swaps are applied to the routed database as `8_vt.odb` (about 5 minutes; runs/route_v13.rst) |
+| `make eco-wire` | Rewiring ECO on the threshold-swap ECO's layout: the edits of `flow/eco_wire.tcl`'s list (`flow/eco_wire_edits.tcl`, for the netlist of runs/route_v13.rst) take buffers out of failing paths, move loads to earlier buffers and connect spare cells; only the changed nets are routed again, globally and in detail (about 60 minutes on 12 threads, up to 41 GB), and `flow/eco_wire_report.tcl` times the result; finished with `FINISH_FROM=8_wire` (runs/eco_wire_v13.rst) |
 | `make eco` | Timing ECO on the routed layout on extracted wires (`SPEF_DIR=DIR` reads sign-off's SPEF files from DIR instead), then global and detailed routing of the whole layout again (about 110 minutes on 14 threads, up to 36 GB); finished with `FINISH_FROM=8_eco` (runs/eco_v9.rst). `make finish` and `make signoff` finish the layout of `make eco-vt` instead |
 | `make signoff` | Builds to the finished layout, runs the whole sign-off, recording its figures in runs/signoff.csv, and then `make final-checks` |
 | `make final-checks` | The own checks of the finished layout: floorplan rules with utilization, SLVT and spares, the scan shift and four-state simulations on `final.v`, and clock insertion and skew per corner |
