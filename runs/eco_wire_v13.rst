@@ -163,6 +163,25 @@ counts the three spare cells now in use as spares) with the worst reach
 simulation, no control output unknown after reset, and the clock figures
 of route_v13.
 
+Fourth run, without the slew edit
+---------------------------------
+
+The same stage with the slew edit taken out of the list, from the same
+``8_vt.odb`` (``make eco-wire FLOW_THREADS=12``; commit ``b7d343b``):
+passes 0 and 1 in 57.0 minutes, 1,857 markers left (1,141 M2 and 709 M1
+spacing, 2 M3 spacing, 4 recheck on ``net9871``, and one M2 short between
+``_42013_``, the net that the staging edit gave ``load_slew56``, and
+``fanout27_leaf_4``). On the stage's extraction: setup at SS -4.3 ps on 2
+endpoints (TNS -5 ps), hold +1.3 ps at FF and +1.4 ps at SS,
+``event_data[36]`` +32.2 ps, ``queue_count[2]`` +16.3 ps,
+``context_word[92]/SI`` hold +21.8 ps at FF, and 3 slew pins at SS as on
+route_v13 (``_73054_/B`` 338.4 ps).
+
+The layout was finished (``make finish FINISH_FROM=8_wire``) and sign-off's
+routing, lvs, slack and electrical checks were started on it alone
+(``signoff run --only routing,lvs,slack,electrical --out
+build/signoff/v15``); the whole sign-off was not run.
+
 What this decides
 -----------------
 
@@ -179,6 +198,11 @@ What this decides
   kept, and each of its passes walks the whole die (about 25 minutes at 12
   threads), since it reports about 1,850 markers on wires that the routing
   stage had left clean; more passes do not clear them.
+- The router's short in the fourth run, on a net that the third run had
+  routed clean, means the stage's result is not yet one that sign-off can
+  take; more router passes would cost about 25 minutes each for as long as
+  the markers on unchanged wires stay. ``make finish`` therefore keeps the
+  threshold-swap ECO's layout (``FINISH_FROM=8_vt``).
 - The staging select's second path (``load_slew54`` to ``load_slew53`` in
   series) is the next edit; the trial on placement estimates did not show
   that path, so it was not made blind.

@@ -54,3 +54,5 @@ route_v12,b48bdd7 (runs/route_v12.rst),tree with macro clock chains; global rout
 place_v13_base,055ec05 (runs/route_v13.rst),placement of RTL 4d288e4 without the wide-net trees (comparison),-1.5,-2,,,,10489,65956
 route_v13_first,b3a9b81 (runs/route_v13.rst),place with wide-net trees; tree; route (eight passes; 0 router markers); threshold-swap ECO written from its extraction session; whole sign-off not recorded (lvs drc routing fail on dropped patches),-24.0 (func SS),-284 (func),-5.3 (FF),0,14 shapes missing from the GDS; 4705 corner-spacing markers on M3,12181,
 route_v13,48887bc (runs/route_v13.rst),place with wide-net trees; tree; route (eight passes; 0 router markers); threshold-swap ECO applied to the routed database (119 cells); finish; whole sign-off (26 pass; open slack electrical),-24.0 (func SS; outputs pass),-284 (func),-5.3 (FF); TT and SS pass,0,0 router markers; 0 in sign-off's check; 0 judged deck markers,12181,75577
+eco_wire_v13,b7d343b (runs/eco_wire_v13.rst),rewiring ECO on route_v13's threshold-swap layout (9 buffers out; 3 loads moved; 3 spares connected incl. a slew driver); incremental global and detailed route (passes 0 and 1; 1863 router markers); finish; whole sign-off not recorded (24 pass; routing drc electrical fail; slack open),-4.2 (func SS; 2 endpoints),-5 (func),+1.3 (FF); TT and SS pass,0,1863 router markers; 7 V6 cut spacing in sign-off's routing check; 4 V6.S.1-2-3 in drc,12180,75569
+eco_wire_v13_noslew,b7d343b (runs/eco_wire_v13.rst),rewiring ECO without the slew edit; incremental route (passes 0 and 1; 1857 router markers incl. one M2 short); finish; sign-off of routing lvs slack electrical only,-4.3 (func SS; own extraction),-5 (own extraction),+1.3 (FF; own extraction),0,1857 router markers incl. 1 short,,
