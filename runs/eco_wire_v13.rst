@@ -180,7 +180,12 @@ route_v13 (``_73054_/B`` 338.4 ps).
 The layout was finished (``make finish FINISH_FROM=8_wire``) and sign-off's
 routing, lvs, slack and electrical checks were started on it alone
 (``signoff run --only routing,lvs,slack,electrical --out
-build/signoff/v15``); the whole sign-off was not run.
+build/signoff/v15``; lines in ``runs/signoff_v15.txt``); the whole
+sign-off was not run. Routing and lvs fail on the short (``_42013_`` to
+``fanout27_leaf_4`` on M2 at 206.406, 43.551 um), and routing on no other
+rule; slack is open on setup at SS alone, -4.3 ps on the 2 staging
+endpoints (TNS -5.2 ps), with hold passing at every corner; electrical is
+open on the 3 slew pins of route_v13.
 
 What this decides
 -----------------
