@@ -126,3 +126,12 @@ A clean clone of ``a8c994e`` with the test command run as CI runs it
 nothing else running, passed all 7 checks in 15.5 minutes, the placement
 with the wide-net trees of ``c3909d2`` among them. The commit after
 ``a8c994e`` adds only this record.
+
+Clone of 59ac234
+----------------
+
+A clean clone of ``59ac234`` run the same way (``nice .ci/run``), beside
+sign-off's routing, lvs, slack and electrical checks of
+``runs/eco_wire_v13.rst``'s fourth layout, passed all 7 checks in 18.4
+minutes, the floorplan check's new gate-in-chain cases among them. The
+commits after it add only run records.
