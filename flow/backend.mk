@@ -14,8 +14,14 @@ export GDS_FILES KLAYOUT_TECH
 .PHONY: cts route finish
 
 cts: $(BUILD_DIR)/6_cts.odb
+# MACRO_HOLD_MARGIN (ps), when set, also plans each macro's clock early
+# enough for its own inputs' hold (flow/cts.tcl).
+MACRO_HOLD_MARGIN ?=
+export MACRO_HOLD_MARGIN
 $(BUILD_DIR)/6_cts.inputs: flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
-	$(record_inputs)
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "CONTEXTS=$(CONTEXTS)"; echo "MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.inputs $(BUILD_DIR)/place.odb | $(SS_LIBS) $(FF_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_cts.log flow/cts.tcl
 
@@ -53,7 +59,10 @@ $(BUILD_DIR)/8_vt.odb: $(BUILD_DIR)/8_vt.inputs $(BUILD_DIR)/7_route.odb | $(SS_
 # flow/eco_wire_report.tcl times the result on its own extraction.
 .PHONY: eco-wire
 eco-wire: $(BUILD_DIR)/8_wire.odb
-$(BUILD_DIR)/8_wire.inputs: flow/eco_wire.tcl flow/eco_wire_edits.tcl flow/eco_wire_report.tcl flow/eco_procs.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
+# ECO_WIRE_EDITS names the edit list, which belongs to one routed netlist.
+ECO_WIRE_EDITS ?= flow/eco_wire_edits.tcl
+export ECO_WIRE_EDITS
+$(BUILD_DIR)/8_wire.inputs: flow/eco_wire.tcl $(ECO_WIRE_EDITS) flow/eco_wire_report.tcl flow/eco_procs.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
 	$(record_inputs)
 $(BUILD_DIR)/8_wire.odb: $(BUILD_DIR)/8_wire.inputs $(BUILD_DIR)/8_vt.odb | $(SS_LIBS) $(FF_LIBS)
 	ECO_ITER=$(ECO_ITER) $(OPENROAD) -log $(BUILD_DIR)/logs/8_wire.log flow/eco_wire.tcl

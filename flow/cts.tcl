@@ -293,7 +293,36 @@ estimate_parasitics -placement
 # that source's offset. On the placement of ef5b893 an error taken into the
 # stage delay alone swung two prefix macros between two sources, and they
 # stayed 20 ps and 24 ps late.
+#
+# With MACRO_HOLD_MARGIN set (in ps), each macro's target is also kept early
+# enough for its own inputs' hold: on the tree of runs/route_v13.rst the
+# macros sat within half a step of one common target, and the 31 macro
+# inputs that missed hold before the tree's repair were all the write data
+# of the two staging lanes whose macros came 5.5 and 6.1 ps late (-6.5 ps
+# at worst). A macro's target then becomes the earliest of the common
+# target and its arrival plus its inputs' worst hold slack less the margin,
+# kept from pass to pass; the chain is planned never to come after the
+# target (rounded down a step, not to the nearest), and a macro is built
+# again if it comes more than 1 ps after its target or more than a step
+# before it, in up to five passes.
 set macro_segment 40.0
+set macro_hold_margin [expr {[info exists ::env(MACRO_HOLD_MARGIN)] ? $::env(MACRO_HOLD_MARGIN) : ""}]
+set macro_round [expr {$macro_hold_margin eq "" ? 0.5 : 0.0}]
+set macro_passes [expr {$macro_hold_margin eq "" ? 3 : 5}]
+figure "macro hold margin of the clock plan (ps)" [expr {$macro_hold_margin eq "" ? "none" : $macro_hold_margin}]
+proc macro_hold_slack {inst} {
+    set worst ""
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        fail "no hold slack at the inputs of [$inst getName]"
+    }
+    return $worst
+}
 proc pin_arrival {inst_name pin_name} {
     sta::worst_slack_cmd max
     set pin [get_pins $inst_name/$pin_name]
@@ -301,7 +330,7 @@ proc pin_arrival {inst_name pin_name} {
     return [expr {[dict get $times clk fast] * 1e12}]
 }
 proc chain_plan {sources buffer stage wanted offsets} {
-    global macro_segment macro_step dbu
+    global macro_segment macro_step macro_round dbu
     lassign [$buffer getLocation] bx by
     set best ""
     set best_cost 0
@@ -311,9 +340,9 @@ proc chain_plan {sources buffer stage wanted offsets} {
         set distance [expr {(abs($sx - $bx) + abs($sy - $by)) / double($dbu)}]
         set least [expr {max(0, int(ceil($distance / $macro_segment)) - 1)}]
         set offset [expr {[dict exists $offsets [$source getName]] ? [dict get $offsets [$source getName]] : 0.0}]
-        set count [expr {max($least, int(floor(($wanted - $stage - $offset - $arrival) / $macro_step + 0.5)))}]
+        set count [expr {max($least, int(floor(($wanted - $stage - $offset - $arrival) / $macro_step + $macro_round)))}]
         set estimate [expr {$arrival + $stage + $offset + $count * $macro_step}]
-        set late [expr {max(0.0, $estimate - $wanted - $macro_step / 2.0)}]
+        set late [expr {max(0.0, $estimate - $wanted - $macro_step * $macro_round)}]
         set cost [expr {$distance + 4.0 * abs($wanted - $estimate) + 1000.0 * $late}]
         if {$best eq "" || $cost < $best_cost} {
             set best [list $source $arrival $count $estimate]
@@ -368,7 +397,9 @@ proc remove_chain {buffer chain source} {
 }
 set macro_chain [dict create]
 set macro_offsets [dict create]
+set macro_wanted [dict create]
 dict for {inst entry} $macro_buffer {
+    dict set macro_wanted $inst $macro_target
     lassign $entry buffer source arrival
     set pins [dict get $macro_pins $inst]
     set stage [expr {[macro_arrival [lindex $pins 0]] - [pin_arrival [$buffer getName] A]}]
@@ -382,7 +413,7 @@ dict for {inst entry} $macro_buffer {
 detailed_placement -max_displacement {100 50}
 estimate_parasitics -placement
 set rebuilt 0
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= $macro_passes} {incr pass} {
     set rebuild {}
     dict for {inst entry} $macro_chain {
         lassign $entry buffer source stage chain
@@ -393,18 +424,29 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set measured [macro_arrival [lindex $pins 0]]
         dict set offsets $name [expr {$measured - ([output_arrival $source fast] + $stage + $count * $macro_step)}]
         dict set macro_offsets $inst $offsets
-        if {abs($measured - $macro_target) > $macro_step / 2.0} {
-            lappend rebuild $inst
+        if {$macro_hold_margin eq ""} {
+            if {abs($measured - $macro_target) > $macro_step / 2.0} {
+                lappend rebuild $inst
+            }
+        } else {
+            set slack [macro_hold_slack $inst]
+            set wanted [expr {min([dict get $macro_wanted $inst], $measured + $slack - $macro_hold_margin)}]
+            dict set macro_wanted $inst $wanted
+            puts [format "CTS pass %d: %s at %.1f ps, worst input hold %.1f ps, target %.1f ps" \
+                $pass [$inst getName] $measured $slack $wanted]
+            if {$measured > $wanted + 1.0 || $measured < $wanted - $macro_step} {
+                lappend rebuild $inst
+            }
         }
     }
-    puts "CTS macro clock pass $pass: [llength $rebuild] macros more than half a step off their target"
+    puts "CTS macro clock pass $pass: [llength $rebuild] macros off their target"
     if {![llength $rebuild]} {
         break
     }
     foreach inst $rebuild {
         lassign [dict get $macro_chain $inst] buffer source stage chain
         remove_chain $buffer $chain $source
-        lassign [chain_plan $sources $buffer $stage $macro_target [dict get $macro_offsets $inst]] source arrival count estimate
+        lassign [chain_plan $sources $buffer $stage [dict get $macro_wanted $inst] [dict get $macro_offsets $inst]] source arrival count estimate
         set input [$buffer findITerm A]
         $input disconnect
         $input connect [[$source findITerm Y] getNet]
@@ -424,7 +466,7 @@ dict for {inst entry} $macro_chain {
     lassign [$buffer getLocation] bx by
     puts [format "CTS %s on %s from %s (%.0f um) with %d repeaters, stage %.1f ps, arrival %.1f ps for a target of %.1f ps" \
         [$inst getName] [$buffer getName] [$source getName] [expr {(abs($sx - $bx) + abs($sy - $by)) / double($dbu)}] \
-        [expr {[llength $chain] / 2}] $stage [macro_arrival [lindex $pins 0]] $macro_target]
+        [expr {[llength $chain] / 2}] $stage [macro_arrival [lindex $pins 0]] [dict get $macro_wanted $inst]]
 }
 figure "macro clock repeaters" $repeaters
 

@@ -4,8 +4,8 @@
 # path are taken out and their loads joined to the net before them, loads
 # move to an earlier net of the same signal, and spare cells (the clusters
 # of flow/place.tcl, tied off until used) are connected as delay or drive.
-# The edits are listed in flow/eco_wire_edits.tcl, which belongs to one
-# netlist: every edit checks the cells and nets that it expects and the
+# The edits are listed in the file that ECO_WIRE_EDITS names
+# (flow/eco_wire_edits.tcl by default), which belongs to one netlist: every edit checks the cells and nets that it expects and the
 # stage stops on the first that does not match. Only the nets that an edit
 # touches are routed again; every other wire stays as it is.
 # Input 8_vt.odb (the threshold-swap ECO), output 8_wire.odb.
@@ -170,7 +170,8 @@ proc reroute_net {net_name why} {
     edit_note "rerouting $net_name: $why"
 }
 
-source flow/eco_wire_edits.tcl
+source $::env(ECO_WIRE_EDITS)
+figure "ECO edit list" $::env(ECO_WIRE_EDITS)
 figure "ECO cells before" $cells_before
 figure "ECO cells after" [count_cells]
 figure "ECO nets changed" [dict size $eco_nets]
