@@ -1218,6 +1218,16 @@ in up to three passes while it is more than half a step off, keeping the
 error of each source that it tried as that source's offset. On the placement
 of ``ef5b893`` the 22 macros then arrive 314.7 ps to 329.2 ps at FF against
 a target of 322.4 ps, through 45 repeaters (``runs/route_v12.rst``).
+That left 31 macro inputs short of hold before the tree's repair, all of
+them write data of staging lanes 4 and 5, whose macros came 6.1 ps and
+5.5 ps after the common target from drivers clocked early. With
+``MACRO_HOLD_MARGIN`` set (in ps, ``80e5f4a``), each macro's target is also
+its measured arrival plus its inputs' worst hold slack less the margin,
+where that is earlier, and is kept from pass to pass; chains are rounded
+down a step so that a macro never comes after its target, and a macro is
+built again when it is more than 1 ps late or more than a step early, in up
+to five passes. With 5 ps on the same placement no macro input misses hold
+before the tree's repair, through 72 repeaters (``runs/route_v14.rst``).
 Without repeaters the context macro of ``runs/route_v11.rst`` was fed over
 177 um; its stage took 121.5 ps at FF once extracted against 74.8 ps on
 placed estimates, and the macro came 19 ps after the mean register.

@@ -65,6 +65,9 @@ figure "slew pins over the limit at SS" [llength [slew_violators slow]]
 foreach pin_name {{event_data[36]$_SDFFE_PP0P_/D} {u_event.queue_count[2]$_SDFFE_PP0P_/D} {u_staging.head_next[2][3]$_DFFE_PP_/D}} {
     figure "setup slow at $pin_name (ps)" [format %.1f [get_property [get_pins $pin_name] slack_max]]
 }
+figure "setup slow at job_address_next[41]/D (ps)" [format %.1f [get_property [get_pins {u_merge.job_address_next[41]$_DFF_P_/D}] slack_max]]
+figure "hold fast at job_address_next[41]/SI (ps)" [format %.1f [get_property [get_pins {u_merge.job_address_next[41]$_DFF_P_/SI}] slack_min]]
+figure "hold fast at spare_215_sdfh/SI (ps)" [format %.1f [get_property [get_pins spare_215_sdfh/SI] slack_min]]
 figure "hold fast at context_word[92]/SI (ps)" [format %.1f [get_property [get_pins {u_ingress.context_word[92]$_DFF_P_/SI}] slack_min]]
 figure "slew slow at _73054_/B (ps)" [format %.1f [get_property [get_pins _73054_/B] slew_max]]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/eco_wire_setup.txt
