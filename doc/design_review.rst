@@ -176,7 +176,14 @@ is marked as not run yet.
        (``runs/route_v12.rst``). The layout built again with the flow of
        ``48887bc`` has the same tree and the same 31 inputs; once routed
        no macro input misses hold at any corner in sign-off
-       (``runs/route_v13.rst``). Not met while 31 inputs need hold cells.
+       (``runs/route_v13.rst``). From ``80e5f4a`` (``MACRO_HOLD_MARGIN``,
+       5 ps) each macro's target is also its arrival plus its inputs'
+       worst hold slack less the margin, and a macro never comes after its
+       target: on the same placement no macro input misses hold before the
+       tree's repair (was 31), the worst is +5.9 ps, through 72 clock
+       repeaters, and the tree took 4,365 hold cells, none on a macro
+       input (``runs/route_v14.rst``). That layout, route_v14, passes the
+       whole sign-off (``runs/signoff_v17.txt``). Met.
        ``CONTEXTS`` is 6, set from synthesis at each legal value (commit
        ``9b893dd``).
    * - R1

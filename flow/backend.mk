@@ -14,9 +14,10 @@ export GDS_FILES KLAYOUT_TECH
 .PHONY: cts route finish
 
 cts: $(BUILD_DIR)/6_cts.odb
-# MACRO_HOLD_MARGIN (ps), when set, also plans each macro's clock early
-# enough for its own inputs' hold (flow/cts.tcl).
-MACRO_HOLD_MARGIN ?=
+# MACRO_HOLD_MARGIN (ps) also plans each macro's clock early enough for its
+# own inputs' hold (flow/cts.tcl); 5 by default, the layout of
+# runs/route_v14.rst. Set it empty for the tree of runs/route_v13.rst.
+MACRO_HOLD_MARGIN ?= 5
 export MACRO_HOLD_MARGIN
 $(BUILD_DIR)/6_cts.inputs: flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
 	@mkdir -p $(@D)
@@ -59,8 +60,10 @@ $(BUILD_DIR)/8_vt.odb: $(BUILD_DIR)/8_vt.inputs $(BUILD_DIR)/7_route.odb | $(SS_
 # flow/eco_wire_report.tcl times the result on its own extraction.
 .PHONY: eco-wire
 eco-wire: $(BUILD_DIR)/8_wire.odb
-# ECO_WIRE_EDITS names the edit list, which belongs to one routed netlist.
-ECO_WIRE_EDITS ?= flow/eco_wire_edits.tcl
+# ECO_WIRE_EDITS names the edit list, which belongs to one routed netlist:
+# flow/eco_wire_edits_v14.tcl (the default) for route_v14,
+# flow/eco_wire_edits.tcl for route_v13 (with MACRO_HOLD_MARGIN empty).
+ECO_WIRE_EDITS ?= flow/eco_wire_edits_v14.tcl
 export ECO_WIRE_EDITS
 $(BUILD_DIR)/8_wire.inputs: flow/eco_wire.tcl $(ECO_WIRE_EDITS) flow/eco_wire_report.tcl flow/eco_procs.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
 	$(record_inputs)
@@ -69,7 +72,7 @@ $(BUILD_DIR)/8_wire.odb: $(BUILD_DIR)/8_wire.inputs $(BUILD_DIR)/8_vt.odb | $(SS
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_wire_report.log flow/eco_wire_report.tcl
 
 # FINISH_FROM names the checkpoint that is finished: 8_wire (the default)
-# finishes the layout after the rewiring ECO (runs/eco_wire_v13.rst), 8_vt
+# finishes the layout after the rewiring ECO (runs/route_v14.rst), 8_vt
 # the layout after the threshold-swap ECO alone, 7_route the routed
 # layout as it is, and 8_eco the layout after the rerouting timing ECO,
 # whose detailed routing does not yet complete on the full layout

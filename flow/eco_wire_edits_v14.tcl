@@ -46,6 +46,13 @@ move_load _81842_ A2 load_slew53 Y load_slew54 Y
 # +15.3 ps at the scan input (from job_address_next[32]), and its own
 # paths keep 662 ps of setup.
 move_load {u_merge.job_address_next[41]$_DFF_P_} CLK clkbuf_leaf_8_clk_regs Y clkbuf_leaf_13_clk_regs Y
+# In the first run of this stage with the move alone, setup at D came to
+# +13.5 ps, but the scan input's hold at FF fell to -17.3 ps (its driver
+# job_address_next[32] stays on clkbuf_leaf_8_clk_regs), so cluster 91's
+# BUFx2 and AO22x1, 7 um away, go in that scan wire; the same pair added
+# 27 ps of hold at FF on context_word[92] below.
+use_spare spare_91_buf A {u_merge.job_address_next[32]$_DFF_P_} QN {u_merge.job_address_next[41]$_DFF_P_ SI} eco_hold_4
+use_spare spare_91_ao22 {A1 A2} spare_91_buf Y {u_merge.job_address_next[41]$_DFF_P_ SI} eco_hold_5
 # Hold at FF: spare_180_sdfh to the scan input of u_ingress.context_word[92]
 # -5.7 ps, as on route_v13 (-5.3 ps there): the cluster's own BUFx2 and
 # AO22x1 go in the scan wire.
