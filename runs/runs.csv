@@ -61,4 +61,4 @@ eco_wire_v13,ff78e6f (runs/eco_wire_v13.rst),sixth run: as the fifth with _81842
 cts_v14,80e5f4a (runs/route_v14.rst),clock tree with MACRO_HOLD_MARGIN=5 on route_v13's placement (0 macro inputs missing hold before repair; 72 macro clock repeaters; 4365 hold buffers),-39.8 (SS; placed estimates),-959,+6.8 (FF; placed estimates),,,,73830
 route_v14,80e5f4a (runs/route_v14.rst),global and detailed route of the cts_v14 tree (0 router markers after pass 7; 112.8 min); threshold-swap ECO (147 swaps),-24.2 (func SS; own extraction after the threshold swaps),-305 (own extraction),-5.7 (FF; own extraction),0,0 router markers,,
 eco_wire_v14_run1,43a662d (runs/route_v14.rst),rewiring ECO with flow/eco_wire_edits_v14.tcl (18 nets); 0 router markers; not finished,+1.5 (func SS; own extraction),0,-17.3 (FF; moved register's scan input; own extraction),,0 router markers,,
-eco_wire_v14,this commit (runs/route_v14.rst),second run with cluster 91's spares in the moved register's scan wire (22 nets); finish; whole sign-off recorded (SIGNOFF PASS; 28 pass),+1.5 (func SS),0,+3.0 (FF); SS +3.6; TT +5.4,0,0 router markers; 0 in sign-off's routing check; 0 judged deck markers,12196,75691
+eco_wire_v14,b8547fc (runs/route_v14.rst),second run with cluster 91's spares in the moved register's scan wire (22 nets); finish; whole sign-off recorded (SIGNOFF PASS; 28 pass),+1.5 (func SS),0,+3.0 (FF); SS +3.6; TT +5.4,0,0 router markers; 0 in sign-off's routing check; 0 judged deck markers,12196,75691

@@ -177,11 +177,11 @@ figure is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, `func`, 0.943 ns | 0 at sign-off | route_v14: +1.5 ps (worst `u_staging.read_flits[19][0]` to `head_next[2][3]`), +91.3 ps at TT, +130.5 ps at FF; +1.5 ps on the rewiring ECO's own extraction; -24.2 ps after the threshold swaps on its own extraction; eco_wire_v13: +0.065 ps (worst `host_write_ready` to `u_merge.read_pointer[17]`), outputs +8.8 ps, +90.5 ps at TT, +138.7 ps at FF; +1.5 ps on the stage's own extraction; route_v13: -24.0 ps (33 endpoints, TNS -0.28 ns, 26 from `event_ready`, 7 in the staging unit), outputs pass, +76.7 ps at TT; -24.6 ps before the ECO on its own extraction; eco_wire_v13 third run (not built): -4.2 ps (2 endpoints, TNS -5.1 ps); route_v12: -45.7 ps (63 endpoints, TNS -0.76 ns), outputs pass; route_v11: -31.7 ps (68 endpoints, TNS -0.95 ns), outputs pass; routed: -39.3 ps (47 endpoints, TNS -0.40 ns), outputs -33.6 ps (54 of 805, TNS -0.79 ns); +83.6 ps at TT, +122.9 ps at FF; route_v6: -30.7 ps; -61.8 ps on the global routes, -52.4 ps on the ECO's extraction before repair; ECO layout: -39.1 ps (31 endpoints), outputs -44.9 ps (58) | sign-off, route_v14, `80e5f4a`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6, `dfc28cc`; eco_v9, `842daa1` |
-| Hold, `func` | 0 | route_v14: +3.6 / +5.4 / +3.0 ps at SS / TT / FF (FF: the input `match_message_header[6]` to `arrival_match[2]`), no macro input misses; eco_wire_v13: +1.4 / +5.8 / +1.3 ps at SS / TT / FF (FF: `spare_106_sdfh` to the scan input of `prefix_data[356]`); route_v13: +1.4 / +2.1 / -5.3 ps at SS / TT / FF (1 scan input at FF), no macro input misses; eco_wire_v13 third run: +1.4 / +5.7 / +1.3 ps; 23 endpoints at FF before the ECO; route_v12: +2.9 / +0.5 / -7.0 ps at SS / TT / FF (5 scan inputs at FF, TNS -17 ps), no macro input misses; route_v11: -17.2 / -35.2 ps at TT / FF (20 and 77 endpoints, context macros' chip enable), SS passes; routed: +4.5 / -1.4 / -10.9 ps at SS / TT / FF (1 endpoint at TT, 61 at FF, TNS -0.25 ns); route_v6: -45.1 ps at FF; ECO layout: +11.4 / +5.7 / -13.2 ps (22 endpoints at FF, TNS -0.09 ns) | sign-off, route_v14, `80e5f4a`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
-| Setup and hold in `shift` | 0 | route_v14: setup +731.4 ps at SS, hold as in `func`; eco_wire_v13: setup +731.6 ps at SS, hold as in `func`; route_v13: setup +731.6 ps at SS, hold as in `func`; route_v12: setup +733.9 ps at SS, hold as in `func`; routed: setup +770.9 ps at SS (the resets bounded by the shift period, `a01aefa`), hold as in `func`; route_v6: -660 ps from `rst_n` | sign-off, route_v14, `80e5f4a`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v8, `5cce18f` |
+| Setup at SS, `func`, 0.943 ns | 0 at sign-off | route_v14: +1.5 ps (worst `u_staging.read_flits[19][0]` to `head_next[2][3]`), +91.3 ps at TT, +130.5 ps at FF; +1.5 ps on the rewiring ECO's own extraction; -24.2 ps after the threshold swaps on its own extraction; eco_wire_v13: +0.065 ps (worst `host_write_ready` to `u_merge.read_pointer[17]`), outputs +8.8 ps, +90.5 ps at TT, +138.7 ps at FF; +1.5 ps on the stage's own extraction; route_v13: -24.0 ps (33 endpoints, TNS -0.28 ns, 26 from `event_ready`, 7 in the staging unit), outputs pass, +76.7 ps at TT; -24.6 ps before the ECO on its own extraction; eco_wire_v13 third run (not built): -4.2 ps (2 endpoints, TNS -5.1 ps); route_v12: -45.7 ps (63 endpoints, TNS -0.76 ns), outputs pass; route_v11: -31.7 ps (68 endpoints, TNS -0.95 ns), outputs pass; routed: -39.3 ps (47 endpoints, TNS -0.40 ns), outputs -33.6 ps (54 of 805, TNS -0.79 ns); +83.6 ps at TT, +122.9 ps at FF; route_v6: -30.7 ps; -61.8 ps on the global routes, -52.4 ps on the ECO's extraction before repair; ECO layout: -39.1 ps (31 endpoints), outputs -44.9 ps (58) | sign-off, route_v14, `b8547fc`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6, `dfc28cc`; eco_v9, `842daa1` |
+| Hold, `func` | 0 | route_v14: +3.6 / +5.4 / +3.0 ps at SS / TT / FF (FF: the input `match_message_header[6]` to `arrival_match[2]`), no macro input misses; eco_wire_v13: +1.4 / +5.8 / +1.3 ps at SS / TT / FF (FF: `spare_106_sdfh` to the scan input of `prefix_data[356]`); route_v13: +1.4 / +2.1 / -5.3 ps at SS / TT / FF (1 scan input at FF), no macro input misses; eco_wire_v13 third run: +1.4 / +5.7 / +1.3 ps; 23 endpoints at FF before the ECO; route_v12: +2.9 / +0.5 / -7.0 ps at SS / TT / FF (5 scan inputs at FF, TNS -17 ps), no macro input misses; route_v11: -17.2 / -35.2 ps at TT / FF (20 and 77 endpoints, context macros' chip enable), SS passes; routed: +4.5 / -1.4 / -10.9 ps at SS / TT / FF (1 endpoint at TT, 61 at FF, TNS -0.25 ns); route_v6: -45.1 ps at FF; ECO layout: +11.4 / +5.7 / -13.2 ps (22 endpoints at FF, TNS -0.09 ns) | sign-off, route_v14, `b8547fc`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
+| Setup and hold in `shift` | 0 | route_v14: setup +731.4 ps at SS, hold as in `func`; eco_wire_v13: setup +731.6 ps at SS, hold as in `func`; route_v13: setup +731.6 ps at SS, hold as in `func`; route_v12: setup +733.9 ps at SS, hold as in `func`; routed: setup +770.9 ps at SS (the resets bounded by the shift period, `a01aefa`), hold as in `func`; route_v6: -660 ps from `rst_n` | sign-off, route_v14, `b8547fc`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v8, `5cce18f` |
 | Hold cells | no buffer on each macro input | route_v14: 4,365 after the tree, none on a macro input (0 macro inputs missing hold before its repair), 181 more on the global routes; route_v13: 4,268 after the tree (31 macro inputs missing hold before its repair, 0 after), 178 more on the global routes; route_v12: 4,280 after the tree (31 macro inputs missing hold before its repair, 0 after), 437 more on the global routes; 4,900 after the tree (0 macro inputs missing hold after its repair, 304 before), 170 more on the global routes | route_v14, `80e5f4a`; route_v13, `48887bc`; route_v12, `b48bdd7`; cts_v8, `7efc200`; groute_v8, `5cce18f` |
-| Clock skew and insertion, `clk` | port registers within 5% of the period of the mean (sign-off) | route_v14: clocks passes, worst port register 36.5 ps from the mean at SS, skew 116.6 ps and mean insertion 551.4 / 344.5 ps at SS / FF (`make final-checks`), clock-pin slew 54.9 ps at TT; eco_wire_v13: clocks passes, worst port register 36.7 ps from the mean at SS, skew 126.9 ps and mean insertion 542.4 / 337.4 ps at SS / FF (`make final-checks`), clock-pin slew 54.9 ps at TT; route_v13: clocks passes, worst port register 36.6 ps from the mean at SS, sign-off's skew 126.9 ps and mean arrival 542.3 ps at SS, clock-pin slew 54.9 ps; route_v12: sign-off's skew 156.4 ps at SS, mean insertion 538.1 / 333.4 ps at SS / FF, 6 of 2,788 port registers over 47.15 ps at SS and TT (worst 54.4 ps), clock-pin slew 55.5 ps at TT; route_v11: sign-off's skew 150.8 ps at SS, mean arrival 552.8 / 343.3 ps at SS / FF, worst port register 46.0 ps from the mean, 0 over; clock-pin slew 100.1 ps at TT on one spare flop against 60 ps; routed: skew 141.7 / 111.5 ps, mean insertion 506.7 / 314.3 ps at SS / FF by the own script on OpenRCX wires (sign-off's skew at SS also 141.7 ps); worst port register 41.6 ps from the mean at SS against 47.15 ps, 0 of 2,773 over; clock-pin slew 52.6 ps at TT against 60 ps | sign-off, route_v14, `80e5f4a` and `make final-checks`; sign-off and `make final-checks`, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off and `make final-checks`, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; `make clock-figures`, sign-off, route_v8 |
+| Clock skew and insertion, `clk` | port registers within 5% of the period of the mean (sign-off) | route_v14: clocks passes, worst port register 36.5 ps from the mean at SS, skew 116.6 ps and mean insertion 551.4 / 344.5 ps at SS / FF (`make final-checks`), clock-pin slew 54.9 ps at TT; eco_wire_v13: clocks passes, worst port register 36.7 ps from the mean at SS, skew 126.9 ps and mean insertion 542.4 / 337.4 ps at SS / FF (`make final-checks`), clock-pin slew 54.9 ps at TT; route_v13: clocks passes, worst port register 36.6 ps from the mean at SS, sign-off's skew 126.9 ps and mean arrival 542.3 ps at SS, clock-pin slew 54.9 ps; route_v12: sign-off's skew 156.4 ps at SS, mean insertion 538.1 / 333.4 ps at SS / FF, 6 of 2,788 port registers over 47.15 ps at SS and TT (worst 54.4 ps), clock-pin slew 55.5 ps at TT; route_v11: sign-off's skew 150.8 ps at SS, mean arrival 552.8 / 343.3 ps at SS / FF, worst port register 46.0 ps from the mean, 0 over; clock-pin slew 100.1 ps at TT on one spare flop against 60 ps; routed: skew 141.7 / 111.5 ps, mean insertion 506.7 / 314.3 ps at SS / FF by the own script on OpenRCX wires (sign-off's skew at SS also 141.7 ps); worst port register 41.6 ps from the mean at SS against 47.15 ps, 0 of 2,773 over; clock-pin slew 52.6 ps at TT against 60 ps | sign-off, route_v14, `b8547fc` and `make final-checks`; sign-off and `make final-checks`, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off and `make final-checks`, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; `make clock-figures`, sign-off, route_v8 |
 | Macro clock ahead of the mean register at FF | 15 to 25 ps | route_v14: 48.1 ps on average (81.1 ps at SS), no macro input missing hold at any corner; eco_wire_v13: 40.3 ps on average (71.8 ps at SS); route_v13: 40.3 ps on average (71.7 ps at SS); route_v12: 40.3 ps on average (72.1 ps at SS), no macro input missing hold at any corner; route_v11: 53.9 ps on average (99.2 ps at SS), but one context macro 19 ps behind; 12.7 ps routed (35.8 ps at SS); 24.6 ps after the tree of `fe2232a` | `make final-checks`, route_v14; `make final-checks`, eco_wire_v13; `make final-checks`, route_v13; `make final-checks`, route_v12, `b48bdd7`; `make clock-figures`, route_v11, `8903cdd`; `make clock-figures`, route_v8; place_tracks |
 | Logic cells at synthesis | about 50,000 | 56,390 logic cells and 14,046 flops at `CONTEXTS` = 6; 56,527 cells in sign-off's count | synthesis of `1d8f9ff`; sign-off, route_v8 |
 | Cells after placement, the tree and routing |  | route_v14: 66,042 placed, 73,830 after the tree, 75,691 after the ECOs; eco_wire_v13: 75,569 after the ECOs; route_v13: 66,042 placed, 73,705 after the tree, 75,577 routed; route_v12: 65,956 placed, 73,639 after the tree, 75,775 routed; 66,054 placed, 74,165 after the tree, 75,720 routed (173,519 fill and decap cells apart) | route_v14, `80e5f4a`; eco_wire_v13, `ff78e6f`; route_v13, `48887bc`; route_v12, `b48bdd7`; route_v8, `5cce18f` |
@@ -192,11 +192,11 @@ figure is an estimate.
 | SLVT share of cells | at most 28% | 3.0% on route_v14; 3.0% on eco_wire_v13; 3.0% on route_v13 (2.99% after the ECO's 119 swaps); 3.2% on route_v12; 3.2% on route_v11; 2.3% routed | `make final-checks`, route_v14; `make final-checks`, eco_wire_v13; `make final-checks`, route_v13; `make final-checks`, route_v12; `make final-checks`, route_v11; `make final-checks`, route_v8 |
 | Spare share and reach | 2 to 3% of cell area, every kind within 25 um | route_v14: 2.53% (six spare cells in use, counted), worst 20.1 um; eco_wire_v13: 2.53% (four spare cells in use, counted), worst 20.1 um; route_v13: 2.53%, worst 20.1 um; route_v12: 2.51%, worst 20.1 um; 2.52% routed, worst 20.1 um | `make final-checks`, route_v14; `make final-checks`, eco_wire_v13; `make final-checks`, route_v13; `make final-checks`, route_v12; `make final-checks`, route_v8 |
 | Global route overflow | 0 | 0 on route_v14; 0 in every run | route_v14; route_v13, route_v8 and earlier |
-| Router violations | 0 | route_v14: 0 after the router's pass 7 and after the rewiring ECO's pass 3, 0 in sign-off's check; eco_wire_v13: 0 after the ECO router's pass 3 and 0 in sign-off's check; route_v13: 0 after the router's pass 7 and 0 in sign-off's check; route_v12: 0 after the router's pass 7 and 0 in sign-off's check; route_v11: 0 after the router's pass 6 and 0 in sign-off's check; routed: 0 after the router's pass 5, 1 in sign-off's check (Corner_Spacing on M4), no short, no open; route_v6: 137 with 13 shorts; ECO layout: 0 after the router's pass 5 and 0 in sign-off's check | sign-off, route_v14, `80e5f4a`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
-| DRC, LVS, antennas | clean | route_v14: DRC, LVS and routing pass; eco_wire_v13 (sixth run): DRC, LVS and routing pass (0 shorts, 0 opens of 78,925 signal nets); its third run: LVS passed, routing and DRC failed on 7 V6 cuts of the spare slew driver's net; route_v13: DRC, LVS and routing pass; first sign-off of the database written by the ECO's extraction session: lvs and drc fail on 14 missing M2 shapes; routed: DRC passes (no judged marker on 217 of 1,085 windows), LVS passes (no short, no open of 79,072 nets), antennas none (the kit has no rules) | sign-off, route_v14, `80e5f4a`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v8, `5cce18f` |
-| Static IR drop per rail | at most 2% | route_v14: 1.308% on the worst rail; eco_wire_v13: 1.309% VDD, 1.266% VSS; route_v13: 1.309% on the worst rail; route_v12: 1.309% VDD, 1.267% VSS; route_v11: 1.309% VDD, 1.267% VSS; routed: 1.307% VDD, 1.266% VSS | sign-off, route_v14, `80e5f4a`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f` |
-| Power |  | route_v14: 200.8 mW at TT on the workload; eco_wire_v13: 200.6 mW at TT on the workload; route_v13: 200.6 mW at TT on the workload (165.6 mW in the macros); route_v12: 200.6 mW at TT on the workload (165.6 mW in the macros); route_v11: 200.4 mW at TT (165.6 mW in the macros); 198.9 mW on the workload at TT, 165.6 mW of it in the macros | sign-off, route_v14, `80e5f4a`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8 |
-| Max slew | 320 ps (sign-off's electrical) | route_v14: no pin over at SS / TT / FF, worst 315.8 ps at SS, capacitance passes; eco_wire_v13: 0 / 0 / 0 pins over at SS / TT / FF, worst 319.3 ps at SS, capacitance passes; route_v13: 3 / 0 / 0 pins over at SS / TT / FF, worst 338.4 ps at SS (15 before the ECO on its own extraction), capacitance passes; eco_wire_v13 third run: none over (one spare slew driver); route_v12: 6 / 0 / 0 pins over at SS / TT / FF, worst 361.5 ps at SS, capacitance passes; route_v11: 225 / 15 / 2 pins over, worst 671.1 ps at SS, 2 hold buffers over their capacitance limit; routed: 170 / 60 / 88 pins over at SS / TT / FF, worst 391.6 ps at SS; route_v6: 457 at SS; ECO layout: 84 / 9 / 2, worst 568.8 ps at SS | sign-off, route_v14, `80e5f4a`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
+| Router violations | 0 | route_v14: 0 after the router's pass 7 and after the rewiring ECO's pass 3, 0 in sign-off's check; eco_wire_v13: 0 after the ECO router's pass 3 and 0 in sign-off's check; route_v13: 0 after the router's pass 7 and 0 in sign-off's check; route_v12: 0 after the router's pass 7 and 0 in sign-off's check; route_v11: 0 after the router's pass 6 and 0 in sign-off's check; routed: 0 after the router's pass 5, 1 in sign-off's check (Corner_Spacing on M4), no short, no open; route_v6: 137 with 13 shorts; ECO layout: 0 after the router's pass 5 and 0 in sign-off's check | sign-off, route_v14, `b8547fc`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
+| DRC, LVS, antennas | clean | route_v14: DRC, LVS and routing pass; eco_wire_v13 (sixth run): DRC, LVS and routing pass (0 shorts, 0 opens of 78,925 signal nets); its third run: LVS passed, routing and DRC failed on 7 V6 cuts of the spare slew driver's net; route_v13: DRC, LVS and routing pass; first sign-off of the database written by the ECO's extraction session: lvs and drc fail on 14 missing M2 shapes; routed: DRC passes (no judged marker on 217 of 1,085 windows), LVS passes (no short, no open of 79,072 nets), antennas none (the kit has no rules) | sign-off, route_v14, `b8547fc`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v8, `5cce18f` |
+| Static IR drop per rail | at most 2% | route_v14: 1.308% on the worst rail; eco_wire_v13: 1.309% VDD, 1.266% VSS; route_v13: 1.309% on the worst rail; route_v12: 1.309% VDD, 1.267% VSS; route_v11: 1.309% VDD, 1.267% VSS; routed: 1.307% VDD, 1.266% VSS | sign-off, route_v14, `b8547fc`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f` |
+| Power |  | route_v14: 200.8 mW at TT on the workload; eco_wire_v13: 200.6 mW at TT on the workload; route_v13: 200.6 mW at TT on the workload (165.6 mW in the macros); route_v12: 200.6 mW at TT on the workload (165.6 mW in the macros); route_v11: 200.4 mW at TT (165.6 mW in the macros); 198.9 mW on the workload at TT, 165.6 mW of it in the macros | sign-off, route_v14, `b8547fc`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8 |
+| Max slew | 320 ps (sign-off's electrical) | route_v14: no pin over at SS / TT / FF, worst 315.8 ps at SS, capacitance passes; eco_wire_v13: 0 / 0 / 0 pins over at SS / TT / FF, worst 319.3 ps at SS, capacitance passes; route_v13: 3 / 0 / 0 pins over at SS / TT / FF, worst 338.4 ps at SS (15 before the ECO on its own extraction), capacitance passes; eco_wire_v13 third run: none over (one spare slew driver); route_v12: 6 / 0 / 0 pins over at SS / TT / FF, worst 361.5 ps at SS, capacitance passes; route_v11: 225 / 15 / 2 pins over, worst 671.1 ps at SS, 2 hold buffers over their capacitance limit; routed: 170 / 60 / 88 pins over at SS / TT / FF, worst 391.6 ps at SS; route_v6: 457 at SS; ECO layout: 84 / 9 / 2, worst 568.8 ps at SS | sign-off, route_v14, `b8547fc`; sign-off, eco_wire_v13, `ff78e6f`; sign-off, route_v13, `48887bc`; sign-off, route_v12, `b48bdd7`; sign-off, route_v11, `8903cdd`; sign-off, route_v8, `5cce18f`; route_v6; eco_v9, `842daa1` |
 | Scan chains | 16 in `clk`, 1 in `ref_clk`, each shifts | 17 of 17 on route_v14; 17 of 17 on eco_wire_v13; 17 of 17 on route_v13 and route_v12; 17 of 17 on route_v11 and route_v8 | `make final-checks`, route_v14; `make final-checks`, eco_wire_v13; `make final-checks`, route_v13 and route_v12; `make final-checks`, route_v11 and route_v8 |
 | Control outputs after reset | never unknown | 6 of 6 known on the RTL and the final netlist | `make final-checks`, route_v8 |
 | Search result after acceptance | at most 72 cycles | 70 | test=workload, `ffd78a6` |
