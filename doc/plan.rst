@@ -1331,7 +1331,8 @@ are empty in the GDS and are black boxes to the decks.
        ``reports/eco_vt_summary.txt``, ``reports/eco_vt_swaps.txt``,
        ``reports/eco_vt_masters.txt``
    * - ``eco-wire``
-     - ``flow/eco_wire.tcl``, ``flow/eco_wire_edits.tcl``,
+     - ``flow/eco_wire.tcl``, the edit list that ``ECO_WIRE_EDITS``
+       names (``flow/eco_wire_edits_v14.tcl`` by default),
        ``flow/eco_wire_report.tcl``
      - ``8_wire.odb``, ``reports/eco_wire_summary.txt``,
        ``reports/eco_wire_edits.txt``, ``reports/eco_wire_drc.rpt``,
@@ -1381,7 +1382,9 @@ lvs and drc (``runs/route_v13.rst``).
 ``flow/eco_wire.tcl`` (``make eco-wire``) is the rewiring ECO, which
 ``make finish`` finishes by default (``FINISH_FROM=8_wire``); it starts
 from the threshold-swap ECO's layout. It reads ``8_vt.odb`` and applies the edits of
-``flow/eco_wire_edits.tcl``, which belong to one netlist: a buffer that
+the list that ``ECO_WIRE_EDITS`` names (``flow/eco_wire_edits_v14.tcl`` for
+route_v14, the default; ``flow/eco_wire_edits.tcl`` for route_v13), which
+belong to one netlist: a buffer that
 only adds delay on a failing path is taken out and its loads join its
 input net, a load moves to an earlier buffer of the same signal, and a
 spare cell of the clusters of ``flow/place.tcl`` is taken off its tie net
