@@ -144,3 +144,12 @@ sign-off of the rewiring ECO's sixth layout (``runs/signoff_v16.txt``,
 ``SIGNOFF PASS``) and with nothing else running, passed all 7 checks in
 17.6 minutes, with ``signoff/pending`` empty. The commit after it adds
 only this record.
+
+Run at 2f90fa0
+--------------
+
+A clone of ``2f90fa0`` (route_v14 as the default layout, with
+``MACRO_HOLD_MARGIN=5`` and ``ECO_WIRE_EDITS=flow/eco_wire_edits_v14.tcl``
+as the make defaults) ran ``.ci/run`` with an empty ``HOME``: 7 passed,
+0 failed, in 18.6 minutes. The next commit, ``fd7c816``, changes only
+``doc/plan.rst``.
