@@ -216,6 +216,32 @@ proc marker_nets {path} {
 set marker_nets [marker_nets $build/reports/route_drc.rpt]
 figure "nets at the routing stage's markers" [llength $marker_nets]
 
+# Boxes of the routing stage's markers against an obstruction
+# The router brings a line end back to the same place beside the notch's
+# obstruction in every pass. While the ECO's router runs, each such box,
+# grown by guard_grow um, is an obstruction of its own on the marker's
+# layer, so the marker net is routed away from it; the guards are taken
+# out before the layout is written.
+set guard_grow 0.1
+proc obstruction_markers {path} {
+    set boxes {}
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+        if {![string match "*obstruction:*" $entry]} {
+            continue
+        }
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $entry -> x1 y1 x2 y2 layer]} {
+            fail "unparsed marker against an obstruction in $path: $entry"
+        }
+        lappend boxes [list $layer $x1 $y1 $x2 $y2]
+    }
+    return $boxes
+}
+set guard_boxes [obstruction_markers $build/reports/route_drc.rpt]
+figure "routing stage's markers against an obstruction" [llength $guard_boxes]
+
 # Keep the routed layout as it is when nothing needs a new wire
 set endpoints [lsort -unique [concat [failing_endpoints min fast $hold_target] [failing_endpoints min slow $hold_target]]]
 figure "endpoints under the hold target" [llength $endpoints]
@@ -259,7 +285,12 @@ foreach name $endpoints {
         lappend left "$name (not on a signal net)"
         continue
     }
-    lassign [$inst getLocation] x y
+    # At the pin itself, not the cell's origin: a macro's pin can lie tens
+    # of um from its origin, and the wire from there is the new cell's load
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [$inst getLocation] x y
+    }
     set buffer_name eco_hold_$index
     set net_name eco_hold_net_$index
     insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $delay_cells 0]_ASAP7_75t_R] 0] \
@@ -397,6 +428,18 @@ foreach net [$block getNets] {
     }
 }
 figure "clock nets with the tree's rule" "$clock_rule_nets of $clock_nets"
+set guards {}
+foreach box $guard_boxes {
+    lassign $box layer_name x1 y1 x2 y2
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        fail "marker layer $layer_name is not in the technology"
+    }
+    set coordinates [lmap value [list [expr {$x1 - $guard_grow}] [expr {$y1 - $guard_grow}] [expr {$x2 + $guard_grow}] [expr {$y2 + $guard_grow}]] {expr {round($value * $dbu)}}]
+    lappend guards [odb::dbObstruction_create $block $layer {*}$coordinates]
+    puts "ECO guard on $layer_name at $coordinates (dbu) while the router runs"
+}
+figure "guards at markers against an obstruction" [llength $guards]
 set detail_start [clock seconds]
 set retried {}
 for {set attempt 1} {1} {incr attempt} {
@@ -439,6 +482,10 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "ECO detailed route attempt $attempt stopped on DRT-1231; $count more nets taken out"
 }
+foreach guard $guards {
+    odb::dbObstruction_destroy $guard
+}
+figure "obstructions after the guards are taken out" [llength [$block getObstructions]]
 figure "nets rerouted for DRT-1231" [llength $retried]
 figure "detailed route time (min)" [format %.1f [expr {([clock seconds] - $detail_start) / 60.0}]]
 set violations 0
