@@ -68,3 +68,5 @@ route_v15,4df666c (runs/route_v15.rst),global and detailed route (0 router marke
 eco_v15,4df666c (runs/route_v15.rst),repair ECO: 14 delay cells in front of the endpoints under 5 ps of hold; 28 nets routed again with the clock rule kept (61 then 0 router markers; 52.0 min); finish,,,,0 (incremental),0 router markers,,77553
 signoff_v18,4df666c (runs/route_v15.rst),"whole make signoff from an empty build folder; sign-off recorded (SIGNOFF FAIL: 24 pass; clocks 2 clock pins 60.2 ps at TT, electrical 1 pin 23.14 fF at FF, goals a pending row left after the die goal was met); final-checks pass",+6.6 (func SS; +98.6 TT; +141.0 FF),0,+5.2 (FF); SS +9.0; TT +10.1,0,0 router markers; 0 in sign-off's routing check; 0 judged deck markers,12294,77553
 route_v16,1e7552e (runs/route_v16.rst),"global and detailed route from an empty build folder (1 router marker left after the last pass, an M2 line end at the notch; 111.0 min); threshold-swap ECO (113 cells)",+7.1 (func SS; own extraction after the threshold swaps),0,-14.8 (FF; own extraction; 1 endpoint),0,1 router marker,,77070
+eco_v16,e7acce1 (runs/route_v16.rst),"make signoff from an empty build folder on a new machine: every stage through the threshold swaps with the same figures as route_v16's first run; repair ECO: 7 design rule cells, 9 delay cells, 29 nets changed, DRT-1231 retry, router passes 225/52/50/46 markers (73.7 min); finish",+7.1 (func SS; own extraction before the ECO),0,-14.8 (FF; own extraction before the ECO),0 (incremental),46 in the router's report,,77086
+signoff_v19,e7acce1 (runs/route_v16.rst),"sign-off recorded (SIGNOFF FAIL: 23 pass; rtl 3 outputs and 1836 registers reported different, cause not found; routing 1 marker at the notch; electrical 2 delay-cell outputs over the slew limit at SS; clocks and electrical pending rows with nothing under them); final-checks stopped after the floorplan check",+7.1 (func SS; +91.9 TT; +130.7 FF),0,+4.5 (FF); SS +11.0; TT +8.5,0,1 in sign-off's routing check; 0 judged deck markers,12269,77086

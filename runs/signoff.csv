@@ -3,16 +3,16 @@ larimar_umh,bench_host_lines_per_kcycle,991
 larimar_umh,bench_ingress_flits_per_kcycle,999
 larimar_umh,bench_response_latency_cycles,7
 larimar_umh,bench_search_latency_cycles,70
-larimar_umh,cell_area_um2,12293.7
+larimar_umh,cell_area_um2,12268.7
 larimar_umh,core_area_um2,101655
 larimar_umh,die_area_um2,104434
-larimar_umh,excepted_endpoints,11013
+larimar_umh,excepted_endpoints,11031
 larimar_umh,exceptions,9
-larimar_umh,hold_slack_ns,0.00518
+larimar_umh,hold_slack_ns,0.004508
 larimar_umh,max_delays_ns,10.943
 larimar_umh,period_ns,0.943
-larimar_umh,power_mw,198.97
-larimar_umh,setup_slack_ns,0.006598
-larimar_umh,synth_cells,58345
-larimar_umh,timed_endpoints,66782
-larimar_umh,wire_length_um,1.04246e+06
+larimar_umh,power_mw,199.274
+larimar_umh,setup_slack_ns,0.007116
+larimar_umh,synth_cells,58382
+larimar_umh,timed_endpoints,66872
+larimar_umh,wire_length_um,1.03868e+06

@@ -9,7 +9,7 @@ reads, are aligned by a 64-byte rotator and written to the host port one line a
 cycle. The block is one flat level, `larimar_umh`, in ASAP7 at 1.06 GHz with 22
 SRAM macros, and is built so that the metal-only revision B1 can follow A0.
 
-<img src="runs/route_v15.png" width="420" alt="Layout of route_v15: the L with the notch at the north-east corner, the prefix and header macros in the north leg, the key and staging macros in the south-east, and the port edges">
+<img src="runs/route_v16.png" width="420" alt="Layout of route_v16: the L with the notch at the north-east corner, the prefix and header macros in the north leg, the key and staging macros in the south-east, and the port edges">
 
 The specification is doc/plan.rst (units, pipeline, memories, clocking,
 floorplan and flow) together with doc/interface.rst (ports, registers and every
@@ -20,64 +20,74 @@ layouts got here.
 
 ## Targets and results
 
-The RTL of `1e7552e` repairs three faults of the read path (design review
-R2, M5 and M6), so A0 is being laid out again as route_v16
-(runs/route_v16.rst), and that layout has no sign-off yet. The A0 column
-below is therefore route_v15, the layout of the RTL before the repair (RTL
-`bb9b09a`, flow `4df666c`, runs/route_v15.rst): `make signoff` in an empty
-build folder, whose sign-off run `signoff run signoff/larimar_umh.toml
---record` is in runs/signoff_v18.txt and runs/signoff.csv, and `make
-final-checks` on the same layout. The bench, coverage and mutant rows are of
-the current RTL. The macros have typical views only, so timing, power and IR
-figures are estimates. B1 has not been laid out, so its column gives only
-figures of the patched RTL and of its connections on A0's placement.
+The A0 column is route_v16, the layout of the repaired RTL (`1e7552e`), built
+by `make signoff` in a worktree of `e7acce1` from an empty build folder
+(runs/route_v16.rst). Its sign-off run, `signoff run
+signoff/larimar_umh.toml --record`, is in runs/signoff_v19.txt and
+runs/signoff.csv. It gives `SIGNOFF FAIL`, so A0 is not signed off. The
+repair ECO was changed after that run (`5434af5`), and no sign-off of the
+changed ECO's layout has landed. The macros have typical views only, so
+timing, power and IR figures are estimates. B1 has not been laid out, so
+its column gives only figures of the patched RTL and of its connections on
+A0's placement.
 
-| Target | Goal | A0, route_v15 (RTL `bb9b09a`) | B1 |
+| Target | Goal | A0, route_v16 (sign-off at `e7acce1`) | B1 |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, OCV, 30 ps uncertainty | 0 | +6.6 ps (+98.6 at TT, +141.0 at FF); `shift` +831.6 ps | not built |
-| Hold in `func` at SS and FF, 8 ps uncertainty | 0 | +9.0 ps at SS, +5.2 ps at FF (+10.1 at TT) | not built |
+| Setup in `func` at SS, OCV, 30 ps uncertainty | 0 | +7.1 ps (+91.9 at TT, +130.7 at FF); `shift` +832.1 ps | not built |
+| Hold in `func` at SS and FF, 8 ps uncertainty | 0 | +11.0 ps at SS, +4.5 ps at FF (+8.5 at TT) | not built |
 | Port budgets: matching engine, network, host and events | 375, 470, 515 ps | met, in sign-off's slack check | not built |
-| Port registers from the mean clock arrival | within 47.15 ps | worst 24.7 ps | not built |
-| Clock slew at the registers | at most 60 ps | 60.212 ps at TT on 2 of 14,466 pins (listed in signoff/pending) | not built |
-| Capacitance | Liberty limits | 1 pin 0.03 fF (TT) and 0.10 fF (FF) over (listed in signoff/pending) | not built |
-| Utilization at the start of placement, spares included | 49.5% to 50.5% | 49.93% (52.36% after routing) | not built |
+| Port registers from the mean clock arrival | within 47.15 ps | worst 34.4 ps (SS) | not built |
+| Clock slew at the registers | at most 60 ps | 37.8 ps at TT | not built |
+| Slew and capacitance | Liberty limits | capacitance met at every corner; slew 438.9 and 417.8 ps at SS on 2 delay cells of the repair ECO, against 320 ps (fails) | not built |
+| Utilization at the start of placement, spares included | 49.5% to 50.5% | 49.95% | not built |
 | Die area (bounding box of the L) | 104,400 to 106,700 um2 | 104,434 um2, 342.90 x 304.56 um | not built |
-| SLVT share of cells | at most 28% | 3.2% of 77,553 cells | not built |
-| Static IR drop per rail at TT | at most 2% | 1.406% | not built |
-| Spare cells | 2% to 3% of cell area, every kind within 25 um | 2.53% free, none in use, worst 18.0 um | not built |
+| SLVT share of cells | at most 28% | 3.1% of 77,086 cells | not built |
+| Static IR drop per rail at TT | at most 2% | 1.428% | not built |
+| Spare cells | 2% to 3% of cell area, every kind within 25 um | 2.54% free, worst 18.1 um | not built |
 | Spare cells of each B1 change, flops included | at most 30 | does not apply | 27 and 10 connected on the placement of `1e7552e`, not routed |
-| Scan chains that shift | 17 of 17 | 17 of 17 | not built |
-| Control outputs after reset | never unknown | known on the RTL and `final.v` | not built |
-| Routing, DRC, LVS, equivalence | clean | pass, 0 router markers | not built |
+| Scan chains that shift | 17 of 17 | 17 chains built; the shift simulation was not run on route_v16 | not built |
+| Control outputs after reset | never unknown | known on the RTL; not run on route_v16's `final.v` | not built |
+| Routing, DRC, LVS, equivalence | clean | DRC, LVS and equiv pass; routing 1 marker (M2 line end at the notch); the rtl check reports 3 outputs and 1,836 registers different (fails) | not built |
 | GDS XOR of A0 and B1 through the contact layer | empty | does not apply | not built |
-| Search result after acceptance | at most 72 cycles | 70 (RTL `1e7552e`) | 70 on the patched RTL |
-| Response flit to host port, unstalled | at most 8 cycles | 7 (RTL `1e7552e`) | 7 on the patched RTL |
-| Ingress flits, host lines per 1,000 cycles | at least 980 each | 999, 991 (RTL `1e7552e`) | 999, 991 on the patched RTL |
-| Coverage of lines and branches | at least 90% each | 99.587%, 99.5% (RTL `1e7552e`) | not run |
-| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 20 of 20 (RTL `1e7552e`) | not run |
-| Logic cells at synthesis, buffers and ties aside | about 50,000 | 58,208 (`CONTEXTS` = 6) | not built |
-| Power on the sustained workload at TT | | 199.0 mW | not built |
+| Search result after acceptance | at most 72 cycles | 70 | 70 on the patched RTL |
+| Response flit to host port, unstalled | at most 8 cycles | 7 | 7 on the patched RTL |
+| Ingress flits, host lines per 1,000 cycles | at least 980 each | 999, 991 | 999, 991 on the patched RTL |
+| Coverage of lines and branches | at least 90% each | 99.587%, 99.5% | not run |
+| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 20 of 20 | not run |
+| Logic cells at synthesis, buffers and ties aside | about 50,000 | 58,245 (`CONTEXTS` = 6) | not built |
+| Power on the sustained workload at TT | | 199.3 mW | not built |
 
 ## Status
 
-A0 is not signed off.
+A0 is not signed off. route_v16's sign-off (runs/signoff_v19.txt) fails on:
 
-- The read-path repair of `1e7552e` is in the RTL. The testbench run
-  `read_races` fails each of its three phases on the RTL before it and
-  passes them after it, and all 12 runs pass. Sign-off's bench, coverage
-  and mutant checks pass on it in a clean clone (CI's checks of `979b299`).
-- route_v16, its layout, is built from an empty build folder through
-  routing: global route overflow 0, and the router left one marker, an M2
-  line end 13 nm from the notch (runs/route_v16.rst). After the threshold
-  swaps, setup at SS is +7.1 ps and hold at FF -14.8 ps on one endpoint, on
-  the flow's own extraction. Its repair ECO, which now also judges slew
-  and capacitance at SS, TT and FF and routes the routing stage's marker
-  nets again, had not finished when this was written. route_v16 has no
-  finished layout, no sign-off and no final checks yet.
-- route_v15's sign-off (`SIGNOFF FAIL`, 24 checks passing) failed on 2
-  clock pins at 60.212 ps of slew at TT and one pin 0.10 fF over its
-  capacitance at FF. The repair ECO now searches those corners, but no
-  sign-off has shown the fix, so both rows stay in signoff/pending.
+- rtl. 3 of 890 outputs (`event_data[1]`, `[6]` and `[7]`, constant in
+  both) and 1,836 of 14,341 registers are reported different from the RTL.
+  Of the registers, 1,509 have no partner, among them names such as
+  `u_search.queue_tail[0]` that the check lists as only in the RTL and as
+  only in the final netlist. In the same run, equiv proves the final netlist
+  equal to the synthesised one and gatesim passes the bench on both. The
+  cause is not found. route_v15, of the RTL before the repair, passed this
+  check.
+- routing. One M2 line end of `_09111_` lies 13 nm from the notch's
+  obstruction. The routing stage left it, and routing the net again in the
+  repair ECO put it back.
+- electrical. The repair ECO placed the delay cells of two key macro
+  write-data pins at the macro's origin, about 30 um from the pins, so
+  their outputs reach 438.9 and 417.8 ps of slew at SS.
+- The two pending rows of route_v15, for clock slew at TT and capacitance
+  at FF. Nothing fails under them now, so they are removed and
+  signoff/pending is empty.
+
+`5434af5` changes the repair ECO for the routing and electrical misses. It
+places each delay cell at its pin, and it keeps a guard obstruction at each
+of the routing stage's markers against an obstruction while the ECO's
+router runs. A sign-off of the layout it gives has not landed.
+
+The read-path repair of `1e7552e` is in the RTL. The testbench run
+`read_races` fails each of its three phases on the RTL before it and passes
+them after it, and sign-off's bench (16 items), coverage, mutants and
+gatesim pass on it.
 
 B1:
 
@@ -88,19 +98,15 @@ B1:
   `1e7552e` (connect-only, not routed). B1 has not been routed, so its
   gate-level runs, timing and sign-off are not done.
 
-Closed before the repair, on route_v15: setup and hold in both modes at
-SS, TT and FF, routing, DRC, LVS, equivalence, IR and power, `make
-final-checks`, the fixed outline at 49.93% utilization at the start of
-placement, identical placements from empty build folders, and the design
-review rows C1 to C8.
-
 Open:
 
-- route_v16's repair ECO, finish, sign-off and final checks.
+- The rtl check's failure on route_v16.
+- A sign-off of the layout that the changed repair ECO gives, and `make
+  final-checks` on it.
 - B1's exemption for receiving contexts taps the picked read's size. That
   net arrives at the commit register with no slack, so A0 needs a
-  registered tap before it is final (design review E4). The layout of
-  route_v16 does not have it.
+  registered tap before it is final (design review E4). route_v16 does
+  not have it.
 - B1's layout, sign-off and GDS XOR, and the hand-off views.
 - The clock reaches the tree's root through four repair buffers, and the
   gated subtrees through delay buffers (design review C4).
@@ -147,8 +153,8 @@ Each stage runs at a fixed thread count set in flow/flow.mk and
 flow/backend.mk and recorded with its inputs, so a stage repeats exactly from
 the same inputs. Two placements from two empty build folders gave the same
 netlist and DEF (`scripts/compare_builds.py`). `build/` may be a link to a
-larger disk. Give detailed routing the machine, because on route_v14 it took
-99.5 minutes and up to 42.1 GB.
+larger disk. Give detailed routing the machine, because on route_v16 it took
+93.2 minutes and up to 39.9 GB.
 
 ## Tools
 
