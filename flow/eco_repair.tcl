@@ -217,12 +217,15 @@ set marker_nets [marker_nets $build/reports/route_drc.rpt]
 figure "nets at the routing stage's markers" [llength $marker_nets]
 
 # Boxes of the routing stage's markers against an obstruction
-# The router brings a line end back to the same place beside the notch's
-# obstruction in every pass. While the ECO's router runs, each such box,
-# grown by guard_grow um, is an obstruction of its own on the marker's
-# layer, so the marker net is routed away from it; the guards are taken
-# out before the layout is written.
-set guard_grow 0.1
+# The router brings a line end back beside the notch's obstruction in every
+# pass. While the ECO's router runs, each such box is an obstruction of its
+# own on the marker's layer, so the marker net is routed away from it; the
+# guards are taken out before the layout is written. A guard reaches
+# guard_depth um from the obstruction's edge and guard_length um along it
+# on either side, because a guard grown by 0.1 um all round only moved the
+# line end one track along the edge (route_v16 at 5434af5).
+set guard_depth 0.1
+set guard_length 1.0
 proc obstruction_markers {path} {
     set boxes {}
     set channel [open $path]
@@ -435,9 +438,40 @@ foreach box $guard_boxes {
     if {$layer eq "NULL"} {
         fail "marker layer $layer_name is not in the technology"
     }
-    set coordinates [lmap value [list [expr {$x1 - $guard_grow}] [expr {$y1 - $guard_grow}] [expr {$x2 + $guard_grow}] [expr {$y2 + $guard_grow}]] {expr {round($value * $dbu)}}]
+    # Find the side of the marker that an obstruction on its layer touches
+    set edge ""
+    foreach obstruction [$block getObstructions] {
+        set other [$obstruction getBBox]
+        if {[$other getTechLayer] ne $layer} {
+            continue
+        }
+        set ox1 [expr {[$other xMin] / double($dbu)}]
+        set oy1 [expr {[$other yMin] / double($dbu)}]
+        set ox2 [expr {[$other xMax] / double($dbu)}]
+        set oy2 [expr {[$other yMax] / double($dbu)}]
+        if {($x2 >= $ox1 - 0.001 && $x1 <= $ox1 + 0.001) || ($x1 <= $ox2 + 0.001 && $x2 >= $ox2 - 0.001)} {
+            if {$y2 >= $oy1 && $y1 <= $oy2} {
+                set edge vertical
+            }
+        }
+        if {($y2 >= $oy1 - 0.001 && $y1 <= $oy1 + 0.001) || ($y1 <= $oy2 + 0.001 && $y2 >= $oy2 - 0.001)} {
+            if {$x2 >= $ox1 && $x1 <= $ox2 && $edge eq ""} {
+                set edge horizontal
+            }
+        }
+    }
+    if {$edge eq "vertical"} {
+        set grow_x $guard_depth
+        set grow_y $guard_length
+    } elseif {$edge eq "horizontal"} {
+        set grow_x $guard_length
+        set grow_y $guard_depth
+    } else {
+        fail "no obstruction on $layer_name touches the marker at $x1 $y1 $x2 $y2"
+    }
+    set coordinates [lmap value [list [expr {$x1 - $grow_x}] [expr {$y1 - $grow_y}] [expr {$x2 + $grow_x}] [expr {$y2 + $grow_y}]] {expr {round($value * $dbu)}}]
     lappend guards [odb::dbObstruction_create $block $layer {*}$coordinates]
-    puts "ECO guard on $layer_name at $coordinates (dbu) while the router runs"
+    puts "ECO guard on $layer_name at $coordinates (dbu), along a $edge edge, while the router runs"
 }
 figure "guards at markers against an obstruction" [llength $guards]
 set detail_start [clock seconds]
