@@ -187,16 +187,53 @@ Repair ECO change after this sign-off
   layout is written, and the stage prints the obstruction count after
   that.
 
-``make signoff`` in the same build folder then reruns only the repair ECO
-and the stages after it, because the ECO script is one of that stage's
-recorded inputs. What that run gave is in the section below, if it
-finished before this record was written.
+``make signoff`` in the same build folder, in a worktree of ``5434af5``,
+then ran the repair ECO, finish and the sign-off again, because the ECO
+script is one of that stage's recorded inputs. The stages before it were
+not run again.
+
+Rerun of the repair ECO at ``5434af5``
+--------------------------------------
+
+- The stage made the same edits: 7 design rule cells, 9 delay cells and
+  29 nets changed. The delay cells of ``wd_in[187]`` and ``wd_in[188]`` now
+  stand beside their pins. The router stopped once more on DRT-1231 at the
+  same pin, and the retry routed its net. The second attempt's passes left
+  188, 33 and then 31 markers. Detailed routing took 59.2 minutes and the
+  stage 61.1 minutes. One guard was set and taken out, and 20 obstructions
+  were left.
+- The router's report lists 22 shorts, 6 end-of-line keep-outs, 2 cut
+  spacings and 1 metal spacing. The shorts around the key macro's pins are
+  gone.
+- Sign-off (runs/signoff_v20.txt, figures in runs/signoff.csv) gives
+  ``SIGNOFF FAIL`` again, with 23 checks passing.
+  - Electrical: no slew or capacitance pin is over its limit at any corner
+    (worst slew 310.1 ps at SS).
+  - Timing is as before: setup +7.1 / +91.9 / +130.7 ps and hold
+    +11.0 / +8.5 / +4.5 ps at SS / TT / FF.
+  - rtl fails with the same 3 outputs and 1,836 registers.
+  - Routing fails on one marker: the line end of ``_09111_`` now lies one
+    M2 track lower (y = 188.145 um), again 13 nm from the notch. The guard,
+    the marker's box grown by 0.1 um, blocked only the tracks that it
+    covered.
+  - clocks and electrical fail only on route_v15's two pending rows, which
+    that worktree still held. ``62aba40`` removes them.
+- ``9a6fa9d`` makes the guard reach 0.1 um from the obstruction's edge and
+  1 um along it on either side. It was tried only on the guard's placement
+  in ``8_vt.odb``, and the ECO has not been run with it.
 
 Not done
 --------
 
 - The rtl check's failure is not explained or fixed, so A0 is not signed
-  off.
+  off. It is the same on both layouts, which equiv proves equal to the
+  same synthesised netlist. A partial synthesis (``synth -flatten -noabc``)
+  of the RTL of ``1e7552e`` and of ``bb9b09a`` was read for flops whose
+  outputs have no RTL name. It found the same three memory read
+  registers (``u_config.reply_entry``, ``u_merge.eager_data``,
+  ``u_event.queue_data``) in both, so these registers do not explain why
+  route_v15 passed and route_v16 fails.
+- The notch marker with the longer guard of ``9a6fa9d``.
 - B1's ECO was not run on route_v16, and no B1 sign-off was run.
 - The repair ECO's detailed route covers the whole die in every pass, at
   about 25 minutes a pass at 12 threads.

@@ -70,3 +70,5 @@ signoff_v18,4df666c (runs/route_v15.rst),"whole make signoff from an empty build
 route_v16,1e7552e (runs/route_v16.rst),"global and detailed route from an empty build folder (1 router marker left after the last pass, an M2 line end at the notch; 111.0 min); threshold-swap ECO (113 cells)",+7.1 (func SS; own extraction after the threshold swaps),0,-14.8 (FF; own extraction; 1 endpoint),0,1 router marker,,77070
 eco_v16,e7acce1 (runs/route_v16.rst),"make signoff from an empty build folder on a new machine: every stage through the threshold swaps with the same figures as route_v16's first run; repair ECO: 7 design rule cells, 9 delay cells, 29 nets changed, DRT-1231 retry, router passes 225/52/50/46 markers (73.7 min); finish",+7.1 (func SS; own extraction before the ECO),0,-14.8 (FF; own extraction before the ECO),0 (incremental),46 in the router's report,,77086
 signoff_v19,e7acce1 (runs/route_v16.rst),"sign-off recorded (SIGNOFF FAIL: 23 pass; rtl 3 outputs and 1836 registers reported different, cause not found; routing 1 marker at the notch; electrical 2 delay-cell outputs over the slew limit at SS; clocks and electrical pending rows with nothing under them); final-checks stopped after the floorplan check",+7.1 (func SS; +91.9 TT; +130.7 FF),0,+4.5 (FF); SS +11.0; TT +8.5,0,1 in sign-off's routing check; 0 judged deck markers,12269,77086
+eco_v16b,5434af5 (runs/route_v16.rst),"repair ECO run again in the same build folder with delay cells at their pins and a 0.1 um guard at the notch marker: same edits, DRT-1231 retry, router passes 188/33/31 markers (61.1 min); finish",+7.1 (func SS; own extraction before the ECO),0,-14.8 (FF; own extraction before the ECO),0 (incremental),31 in the router's report,,77086
+signoff_v20,5434af5 (runs/route_v16.rst),"sign-off recorded (SIGNOFF FAIL: 23 pass; rtl as signoff_v19; routing 1 marker, the notch line end one track lower; no slew or capacitance pin over any limit; clocks and electrical fail only on the two pending rows still in that worktree)",+7.1 (func SS; +91.9 TT; +130.7 FF),0,+4.5 (FF); SS +11.0; TT +8.5,0,1 in sign-off's routing check; 0 judged deck markers,12269,77086

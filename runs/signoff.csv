@@ -11,8 +11,8 @@ larimar_umh,exceptions,9
 larimar_umh,hold_slack_ns,0.004508
 larimar_umh,max_delays_ns,10.943
 larimar_umh,period_ns,0.943
-larimar_umh,power_mw,199.274
+larimar_umh,power_mw,199.275
 larimar_umh,setup_slack_ns,0.007116
 larimar_umh,synth_cells,58382
 larimar_umh,timed_endpoints,66872
-larimar_umh,wire_length_um,1.03868e+06
+larimar_umh,wire_length_um,1.03848e+06

@@ -20,25 +20,26 @@ layouts got here.
 
 ## Targets and results
 
-The A0 column is route_v16, the layout of the repaired RTL (`1e7552e`), built
-by `make signoff` in a worktree of `e7acce1` from an empty build folder
-(runs/route_v16.rst). Its sign-off run, `signoff run
-signoff/larimar_umh.toml --record`, is in runs/signoff_v19.txt and
-runs/signoff.csv. It gives `SIGNOFF FAIL`, so A0 is not signed off. The
-repair ECO was changed after that run (`5434af5`), and no sign-off of the
-changed ECO's layout has landed. The macros have typical views only, so
-timing, power and IR figures are estimates. B1 has not been laid out, so
-its column gives only figures of the patched RTL and of its connections on
-A0's placement.
+The A0 column is route_v16, the layout of the repaired RTL (`1e7552e`). It
+was built by `make signoff` in a worktree of `e7acce1` from an empty build
+folder, and its repair ECO, finish and sign-off were then run again at
+`5434af5` (runs/route_v16.rst). The sign-off run of that layout, `signoff
+run signoff/larimar_umh.toml --record`, is in runs/signoff_v20.txt and
+runs/signoff.csv, and the run before the ECO change is in
+runs/signoff_v19.txt. Both give `SIGNOFF FAIL`, so A0 is not signed off.
+`9a6fa9d` changes the repair ECO again and has not been run. The macros
+have typical views only, so timing, power and IR figures are estimates. B1
+has not been laid out, so its column gives only figures of the patched RTL
+and of its connections on A0's placement.
 
-| Target | Goal | A0, route_v16 (sign-off at `e7acce1`) | B1 |
+| Target | Goal | A0, route_v16 (sign-off at `5434af5`) | B1 |
 | --- | --- | --- | --- |
 | Setup in `func` at SS, OCV, 30 ps uncertainty | 0 | +7.1 ps (+91.9 at TT, +130.7 at FF); `shift` +832.1 ps | not built |
 | Hold in `func` at SS and FF, 8 ps uncertainty | 0 | +11.0 ps at SS, +4.5 ps at FF (+8.5 at TT) | not built |
 | Port budgets: matching engine, network, host and events | 375, 470, 515 ps | met, in sign-off's slack check | not built |
 | Port registers from the mean clock arrival | within 47.15 ps | worst 34.4 ps (SS) | not built |
 | Clock slew at the registers | at most 60 ps | 37.8 ps at TT | not built |
-| Slew and capacitance | Liberty limits | capacitance met at every corner; slew 438.9 and 417.8 ps at SS on 2 delay cells of the repair ECO, against 320 ps (fails) | not built |
+| Slew and capacitance | Liberty limits | met at every corner (worst slew 310.1 ps at SS, against 320) | not built |
 | Utilization at the start of placement, spares included | 49.5% to 50.5% | 49.95% | not built |
 | Die area (bounding box of the L) | 104,400 to 106,700 um2 | 104,434 um2, 342.90 x 304.56 um | not built |
 | SLVT share of cells | at most 28% | 3.1% of 77,086 cells | not built |
@@ -59,7 +60,8 @@ A0's placement.
 
 ## Status
 
-A0 is not signed off. route_v16's sign-off (runs/signoff_v19.txt) fails on:
+A0 is not signed off. route_v16's sign-off at `5434af5`
+(runs/signoff_v20.txt) fails on:
 
 - rtl. 3 of 890 outputs (`event_data[1]`, `[6]` and `[7]`, constant in
   both) and 1,836 of 14,341 registers are reported different from the RTL.
@@ -67,22 +69,22 @@ A0 is not signed off. route_v16's sign-off (runs/signoff_v19.txt) fails on:
   `u_search.queue_tail[0]` that the check lists as only in the RTL and as
   only in the final netlist. In the same run, equiv proves the final netlist
   equal to the synthesised one and gatesim passes the bench on both. The
-  cause is not found. route_v15, of the RTL before the repair, passed this
-  check.
+  result is the same on both runs of route_v16. The cause is not found.
+  route_v15, of the RTL before the repair, passed this check.
 - routing. One M2 line end of `_09111_` lies 13 nm from the notch's
-  obstruction. The routing stage left it, and routing the net again in the
-  repair ECO put it back.
-- electrical. The repair ECO placed the delay cells of two key macro
-  write-data pins at the macro's origin, about 30 um from the pins, so
-  their outputs reach 438.9 and 417.8 ps of slew at SS.
-- The two pending rows of route_v15, for clock slew at TT and capacitance
-  at FF. Nothing fails under them now, so they are removed and
-  signoff/pending is empty.
+  obstruction. The routing stage left it. Routing the net again in the
+  repair ECO put it back, and so did a 0.1 um guard around it, which only
+  moved it one track lower.
+- clocks and electrical, only on route_v15's two pending rows for clock
+  slew at TT and capacitance at FF, which that worktree still held. Nothing
+  fails under them now, so `62aba40` removes them and signoff/pending is
+  empty.
 
-`5434af5` changes the repair ECO for the routing and electrical misses. It
-places each delay cell at its pin, and it keeps a guard obstruction at each
-of the routing stage's markers against an obstruction while the ECO's
-router runs. A sign-off of the layout it gives has not landed.
+The repair ECO changes of `5434af5` removed the other misses of the first
+run (runs/signoff_v19.txt). The delay cells of two key macro pins had been
+placed at the macro's origin, with 438.9 and 417.8 ps of slew at SS; they
+now stand beside their pins. `9a6fa9d` lengthens the guard at the notch
+marker to 1 um along the obstruction's edge. It has not been run.
 
 The read-path repair of `1e7552e` is in the RTL. The testbench run
 `read_races` fails each of its three phases on the RTL before it and passes
@@ -101,8 +103,11 @@ B1:
 Open:
 
 - The rtl check's failure on route_v16.
-- A sign-off of the layout that the changed repair ECO gives, and `make
-  final-checks` on it.
+- The notch marker: a run of the repair ECO of `9a6fa9d` and its sign-off.
+- `make final-checks` on route_v16. Its floorplan part passes on both runs
+  (49.95% at the start of placement, spares 2.54% free, worst reach
+  18.1 um, SLVT 3.1%). The scan shift, four-state and clock figure parts
+  have not run on route_v16.
 - B1's exemption for receiving contexts taps the picked read's size. That
   net arrives at the commit register with no slack, so A0 needs a
   registered tap before it is final (design review E4). route_v16 does
