@@ -218,6 +218,12 @@ Rerun of the repair ECO at ``5434af5``
     covered.
   - clocks and electrical fail only on route_v15's two pending rows, which
     that worktree still held. ``62aba40`` removes them.
+- ``make final-checks`` (run by ``make signoff`` after the sign-off)
+  passes: the floorplan rules, 17 of 17 scan chains shift, and the
+  four-state reset simulation on the RTL and ``final.v``. ``clk``
+  insertion is 459.7 to 596.2 ps at SS (mean 508.5, skew 136.5 ps) and
+  297.2 to 367.5 ps at FF (mean 319.0, skew 70.3 ps). The macros are
+  clocked 80.6 ps ahead of the mean register at SS and 45.7 ps at FF.
 - ``9a6fa9d`` makes the guard reach 0.1 um from the obstruction's edge and
   1 um along it on either side. It was tried only on the guard's placement
   in ``8_vt.odb``, and the ECO has not been run with it.

@@ -46,8 +46,8 @@ and of its connections on A0's placement.
 | Static IR drop per rail at TT | at most 2% | 1.428% | not built |
 | Spare cells | 2% to 3% of cell area, every kind within 25 um | 2.54% free, worst 18.1 um | not built |
 | Spare cells of each B1 change, flops included | at most 30 | does not apply | 27 and 10 connected on the placement of `1e7552e`, not routed |
-| Scan chains that shift | 17 of 17 | 17 chains built; the shift simulation was not run on route_v16 | not built |
-| Control outputs after reset | never unknown | known on the RTL; not run on route_v16's `final.v` | not built |
+| Scan chains that shift | 17 of 17 | 17 of 17 | not built |
+| Control outputs after reset | never unknown | known on the RTL and `final.v` | not built |
 | Routing, DRC, LVS, equivalence | clean | DRC, LVS and equiv pass; routing 1 marker (M2 line end at the notch); the rtl check reports 3 outputs and 1,836 registers different (fails) | not built |
 | GDS XOR of A0 and B1 through the contact layer | empty | does not apply | not built |
 | Search result after acceptance | at most 72 cycles | 70 | 70 on the patched RTL |
@@ -86,6 +86,14 @@ placed at the macro's origin, with 438.9 and 417.8 ps of slew at SS; they
 now stand beside their pins. `9a6fa9d` lengthens the guard at the notch
 marker to 1 um along the obstruction's edge. It has not been run.
 
+`make final-checks` passes on the layout of `5434af5`: the floorplan rules
+(49.95% at the start of placement, spares 2.54% free with a worst reach of
+18.1 um, SLVT 3.1% of 77,086 cells), 17 of 17 scan chains shift, and the
+four-state reset simulation passes on the RTL and `final.v`. `clk`
+insertion is 459.7 to 596.2 ps at SS (skew 136.5 ps) and 297.2 to 367.5 ps
+at FF (skew 70.3 ps). The macros are clocked 80.6 ps ahead of the mean
+register at SS and 45.7 ps at FF.
+
 The read-path repair of `1e7552e` is in the RTL. The testbench run
 `read_races` fails each of its three phases on the RTL before it and passes
 them after it, and sign-off's bench (16 items), coverage, mutants and
@@ -104,10 +112,6 @@ Open:
 
 - The rtl check's failure on route_v16.
 - The notch marker: a run of the repair ECO of `9a6fa9d` and its sign-off.
-- `make final-checks` on route_v16. Its floorplan part passes on both runs
-  (49.95% at the start of placement, spares 2.54% free, worst reach
-  18.1 um, SLVT 3.1%). The scan shift, four-state and clock figure parts
-  have not run on route_v16.
 - B1's exemption for receiving contexts taps the picked read's size. That
   net arrives at the commit register with no slack, so A0 needs a
   registered tap before it is final (design review E4). route_v16 does
