@@ -100,7 +100,7 @@ In the first run the stage took four starts:
 4. ``74e1923`` routes again only the changed nets, the routing stage's
    marker net and, on DRT-1231, the stopped pin's net. Its second attempt
    left 225 markers after its first pass and 52 after its second, and the
-   session ended in its third pass.
+   run was stopped in its third pass.
 
 The second run (``e7acce1``) finished the stage in one start
 (``reports/eco_repair_summary.txt``): 7 cells from the design rule repair,
