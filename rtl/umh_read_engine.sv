@@ -198,8 +198,6 @@ module umh_read_engine #(
   logic        pending_stale;
   logic        pending_short;
   logic        request_stale;
-  logic [CONTEXTS-1:0] pending_select;
-  logic [CONTEXTS-1:0] request_select;
   logic [CONTEXTS-1:0] waiting;
 
   assign reserve_valid = pending_valid & (pending_left != 4'd0);
@@ -310,18 +308,18 @@ module umh_read_engine #(
     pending_generation <= generation[pick];
     pending_offset <= offset[pick];
     pending_count <= next_count[pick];
-    pending_select <= pick_select;
-  end
-
-  // Drive the read request
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      request_select <= pending_select;
-    end
   end
 
   // Mark the contexts with a read that the network has not taken
-  assign waiting = ({CONTEXTS{pending_valid}} & pending_select) | ({CONTEXTS{net_read_valid}} & request_select);
+  // The pending register and the offered request carry the context's number.
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      waiting[c] = (pending_valid & (pending_context == CW'(c)))
+                 | (net_read_valid & (net_read_request[73:70] == 4'(c)));
+    end
+  end
+
+  // Drive the read request
 
   always_ff @(posedge clk) begin
     if (transfer) begin
