@@ -67,7 +67,7 @@
    localparam int PACE_LINES = 8;
    localparam int PACE_CAP = PACE_LINES + 1;
  
-@@ -209,20 +210,52 @@
+@@ -222,20 +223,50 @@
    assign reserve_flits = pending_flits;
  
    // Admit reads only while enough lines stay free
@@ -105,7 +105,6 @@
 +  // Let a receiving context go on with a read of up to 3 lines that fits
 +  logic [CONTEXTS-1:0] reads_open_zero;
 +  logic                pick_receiving;
-+  logic [3:0]          pick_flits;
 +  logic                exempt;
 +
 +  always_comb begin
@@ -115,13 +114,12 @@
 +  end
 +
 +  assign pick_receiving = |(pick_select & ~reads_open_zero);
-+  assign pick_flits = next_flits[pick];
 +  assign exempt = pick_receiving & (pick_flits[3:2] == 2'd0) & (pick_flits[1:0] <= lines_fit);
 +
    // Pace reads to one host line a cycle
    // The bucket gains a credit each cycle and a committed read pays for its
    // lines one cycle later, plus one line while a prefix line waits for the
-@@ -259,7 +292,7 @@
+@@ -272,7 +303,7 @@
  
    // Commit a read and hand it to the request register
    assign transfer = pending_valid & pending_short & ~net_read_valid;

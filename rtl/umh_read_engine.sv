@@ -110,22 +110,27 @@ module umh_read_engine #(
   // after a commit already counts it. A size taken under an older
   // burst_lines is marked stale like a read committed at the write.
   logic [9:0]          burst_bytes;
+  logic [9:0]          size_count [CONTEXTS];
+  logic [3:0]          size_flits [CONTEXTS];
   logic [9:0]          next_count [CONTEXTS];
-  logic [3:0]          next_flits [CONTEXTS];
   logic [CONTEXTS-1:0] eligible;
   logic                size_stale;
 
   assign burst_bytes = (burst_lines == 4'd0 || burst_lines > 4'd8) ? 10'd512 : {burst_lines[3:0], 6'd0};
 
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic [9:0] limit;
+      limit = first_pending[c] ? (10'd64 - 10'(line_offset[c])) : burst_bytes;
+      size_count[c] = ((remaining[c][19:10] == 10'd0) && (remaining[c][9:0] < limit)) ? remaining[c][9:0] : limit;
+      size_flits[c] = 4'((11'(size_count[c]) + 11'd63) >> 6);
+    end
+  end
+
   always_ff @(posedge clk) begin
     size_stale <= burst_write;
     for (int c = 0; c < CONTEXTS; c++) begin
-      logic [9:0] limit;
-      logic [9:0] count;
-      limit = first_pending[c] ? (10'd64 - 10'(line_offset[c])) : burst_bytes;
-      count = ((remaining[c][19:10] == 10'd0) && (remaining[c][9:0] < limit)) ? remaining[c][9:0] : limit;
-      next_count[c] <= count;
-      next_flits[c] <= 4'((11'(count) + 11'd63) >> 6);
+      next_count[c] <= size_count[c];
     end
   end
 
@@ -168,6 +173,16 @@ module umh_read_engine #(
       pick <= pick_next;
       pick_select <= pick_found ? CONTEXTS'(1) << pick_next : '0;
     end
+  end
+
+  // Size the picked context's next read in flits beside the pick
+  // The size is taken from the same index as pick and from the same cycle as
+  // next_count, so it is the picked context's size in the commit cycle, with
+  // no multiplexer behind the pick's register.
+  logic [3:0] pick_flits;
+
+  always_ff @(posedge clk) begin
+    pick_flits <= reset ? size_flits[0] : size_flits[pick_next];
   end
 
   assign pick_valid = |(pick_select & eligible);
@@ -270,8 +285,8 @@ module umh_read_engine #(
       gap <= commit;
       if (commit) begin
         pending_valid <= 1'b1;
-        pending_left <= next_flits[pick];
-        pending_short <= next_flits[pick] <= 4'd1;
+        pending_left <= pick_flits;
+        pending_short <= pick_flits <= 4'd1;
         last_picked <= pick;
       end else begin
         if (transfer) begin
@@ -302,7 +317,7 @@ module umh_read_engine #(
   );
 
   always_ff @(posedge pending_clock) begin
-    pending_flits <= next_flits[pick];
+    pending_flits <= pick_flits;
     pending_context <= pick;
     pending_read <= read_number[pick];
     pending_generation <= generation[pick];
