@@ -484,18 +484,24 @@ is marked as not run yet.
        slack at SS, while a connection to a spare cell was estimated at 100
        to 230 ps (L3).
      - High
-     - Open. The exemption stays in B1 (R3). Its five spare gates sit behind
-       A0's multiplexer on the picked read's size, which already arrives at
+     - The exemption stays in B1 (R3). On route_v14 its five spare gates sat
+       behind A0's multiplexer on the picked read's size, which arrived at
        1,020 to 1,033 ps at SS against a required time of 1,025.9 ps at the
-       commit input, so no choice of spares closes the path: the estimate is
-       320 to 380 ps short (``flow/b1_commit_paths.tcl`` on route_v14). A0
-       must give B1 a registered tap instead, for example the picked read's
-       size, or the compare of it with the free lines, taken a cycle
-       earlier. That is an A0 RTL change, and it is not made yet.
+       commit input, so no choice of spares could close the path (estimate
+       320 to 380 ps short, ``flow/b1_commit_paths.tcl``). A0 now registers
+       the picked read's size beside the pick (``pick_flits``, commit
+       ``5113bb1``): it is loaded from the same index and in the same cycle
+       as ``pick``, so it equals the multiplexer's old output in every
+       cycle, and the D inputs of ``reserve_flits`` that the exemption taps
+       are driven from that register. The exemption's path now starts at a
+       flop.
      - ``openroad -exit flow/b1_paths.tcl`` on route_v14 (layout of
        ``b8547fc``, sign-off's SS extraction of ``runs/signoff_v17.txt``):
-       commit +200.9 ps, ``admit`` D +588.8 ps, ``value[31]`` +415.0 ps. B1
-       sign-off not run yet.
+       commit +200.9 ps, ``admit`` D +588.8 ps, ``value[31]`` +415.0 ps. On
+       ``5113bb1``, all 12 A0 bench runs pass, with every read sized from
+       ``pick_flits``, and ``make b1-signoff-quick`` passes design and bench.
+       B1's commit path with the exemption has not been timed, because no
+       B1 layout has been routed on a layout of ``5113bb1``.
    * - E5
      - A driver cannot tell B1 from A0. In A0 ``STATUS`` bit 31 reads 0 and
        a write to it changes nothing, so a driver that reads 0 cannot know
@@ -521,21 +527,20 @@ is marked as not run yet.
      - The third rule stays in doc/interface.rst and the exemption stays in
        the edit list. The plan no longer drops it when setup misses. A miss
        of the commit path is an open item of B1, listed in signoff/pending
-       and the README with its slack. The plan estimates the path from
-       ``eco/b1_edits.tcl``. Its longest branch has five spare gates
-       (``under_1``, ``read_fits``, ``short_fit_n``, ``exempt_n`` and
-       ``admit_or_exempt_n``) after A0's multiplexer on the picked read's
-       size, which already arrives within about 5 ps of the time at which the
-       commit OR5 input is required. The estimate is -320 to -380 ps of
-       setup slack at SS, so B1 is expected to carry this miss, open.
-     - Estimate only. ``openroad -exit flow/b1_commit_paths.tcl`` at
-       ``45f77c9`` on route_v14 with sign-off's SS extraction: the OR5
-       input has +364.5 ps with the QN of ``admit`` at 661.4 ps, and the read
-       size arrives at 1020.2 to 1033.4 ps. The five gates take 290 to
-       350 ps in the SS Liberty tables at the spare distances that ``make
-       b1-connect`` gives on the stand-in at ``8ccb329``, and A0's
-       multiplexer about 35 ps more. B1's sign-off: not run, because no B1
-       layout has been routed.
+       and the README with its slack. The path's longest branch in
+       ``eco/b1_edits.tcl`` has five spare gates (``under_1``, ``read_fits``,
+       ``short_fit_n``, ``exempt_n`` and ``admit_or_exempt_n``). It starts at
+       the picked read's size, which A0 registers in ``pick_flits`` since
+       ``5113bb1`` (E4).
+     - Estimate on route_v14, before ``pick_flits``: ``openroad -exit
+       flow/b1_commit_paths.tcl`` at ``45f77c9`` with sign-off's SS
+       extraction gives the OR5 input +364.5 ps with the QN of ``admit`` at
+       661.4 ps, while the read size behind the multiplexer arrived at
+       1020.2 to 1033.4 ps; the five gates take 290 to 350 ps in the SS
+       Liberty tables at the spare distances of ``make b1-connect`` on the
+       stand-in at ``8ccb329``. With the read size taken from a register the
+       path has not been timed. B1's sign-off: not run, because no B1 layout
+       has been routed.
    * - R4
      - The read admission edit needs five XOR2 (two for bit 2 of L, one for
        ``L[0]`` and two for ``L[1]``), and a spare cluster holds one XOR2, so

@@ -383,9 +383,10 @@ Read engine
 ~~~~~~~~~~~
 
 The read engine sizes one read at a time. It picks an eligible context round
-robin and registers the pick and every context's next read size a cycle ahead.
-Reads are never committed on consecutive edges, so a registered size always
-counts the previous commit. The commit checks the picked context's
+robin and registers the pick, every context's next read size in bytes and
+the picked context's size in flits (``pick_flits``, taken from the same index
+and cycle as the pick) a cycle ahead. Reads are never committed on
+consecutive edges, so a registered size always counts the previous commit. The commit checks the picked context's
 eligibility again, so a context that timed out after the pick is skipped. It
 commits the read to that context and then reserves one staging line per
 flit, one line a cycle, before the request register takes the read. A read is
@@ -2051,7 +2052,8 @@ with ``lines_fit``, which is ``L[1:0]`` held at 3 from 4 lines up
 ``(|(pick_select & ~reads_open_zero)) & n[3:2] == 0 & n[1:0] <= lines_fit``
 
 where ``reads_open_zero`` is each context's ``reads_open == 0`` net and n is
-the picked read's size (the D input of ``reserve_flits``). Below 4 lines
+the picked read's size (the D input of ``reserve_flits``, driven from A0's
+``pick_flits`` register). Below 4 lines
 ``lines_fit`` is L itself, and from 4 lines up every read of up to 3 lines
 fits, so the compare gives n <= L. The term is ORed with ``admit`` where the
 commit gate reads it: the input of the commit's OR5 that took the QN of
@@ -2090,42 +2092,25 @@ flops of a count of open reads.
 The exemption is the one part of B1 on the commit path, because it depends on
 the pick of the commit cycle. Its longest path in ``eco/b1_edits.tcl`` has
 five spare gates. It starts at the picked read's size (the D inputs of
-``reserve_flits``, behind A0's multiplexer on the pick) and runs through
+``reserve_flits``, driven from A0's ``pick_flits`` register) and runs through
 ``under_1`` (NAND2), ``read_fits`` (AO22), ``short_fit_n`` (NAND2),
 ``exempt_n`` (AO22) and ``admit_or_exempt_n`` (AO22) to the commit's OR5
 input that took the QN of ``admit``. The path from the ``pick_select`` flops
 has four (``idle_01``, ``idle_0123``, ``exempt_n`` and ``admit_or_exempt_n``).
 
-The estimate of that path starts from A0's timing. ``openroad -exit
-flow/b1_commit_paths.tcl`` (commit ``45f77c9``) on route_v14, the layout of
-``b8547fc``, with the SS extraction of its sign-off run (runs/signoff_v17.txt)
-gives these figures at SS:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Point on route_v14
-     - Figure
-   * - QN of ``admit`` at the OR5 input
-     - arrives at 661.4 ps
-   * - Worst path through that input
-     - +364.5 ps, so the input is required by 1025.9 ps
-   * - Picked read's size at the D inputs of ``reserve_flits``
-     - arrives at 1020.2 to 1033.4 ps
-
-A0's worst path through ``u_read_engine.commit`` (+200.9 ps, from
-``flow/b1_paths.tcl``) does not pass that OR5 input. The spares are RVT cells
-of drive 1, and ``make b1-connect`` at ``8ccb329`` on the stand-in of
-route_v14 (runs/b1_eco_standin.rst) places the five gates 14 to 30 um apart
-and the first one 41 um from A0's multiplexer. At those loads the SS Liberty
-tables give 290 to 350 ps for the five gates (input slew 40 to 80 ps) and
-about 35 ps more on A0's multiplexer for its added wire. The exemption's
-output therefore reaches the OR5 at about 1,350 to 1,410 ps, and the commit
-path is estimated at -320 to -380 ps of setup slack at SS. This is an
-estimate from A0's timing, cell tables and placement distances, not a
-timing run of B1. The read size reaches its tap within about 5 ps of the
-time at which the OR5 input is required, so no choice of spares closes this
-path while the exemption taps the read size behind A0's multiplexer.
+A0 registers the picked read's size for this path. On route_v14, the layout
+of ``b8547fc``, before that register, ``openroad -exit
+flow/b1_commit_paths.tcl`` (commit ``45f77c9``) with the SS extraction of its
+sign-off run (runs/signoff_v17.txt) found the OR5 input required by
+1025.9 ps at SS (the QN of ``admit`` arrives at 661.4 ps, +364.5 ps), while
+the read size behind A0's multiplexer on the pick arrived at 1020.2 to
+1033.4 ps. The five gates take 290 to 350 ps in the SS Liberty tables at the
+spare distances of ``make b1-connect`` on the stand-in of route_v14
+(runs/b1_eco_standin.rst), so no choice of spares could close that path. The
+size now comes from ``pick_flits``, a register loaded beside the pick, and
+the path starts at its clock-to-output. It has not been timed on a layout
+with that register; ``flow/b1_commit_paths.tcl`` reports it once one is
+routed.
 
 The exemption is a requirement, so it stays in the edit list and
 doc/interface.rst keeps its third rule whatever B1's sign-off finds. If the

@@ -41,7 +41,7 @@ if {[llength $commit_pin] != 1} {
 
 # Report the path that the exemption joins and the arrival of its latest input
 # The exemption's latest input is the picked read's size at the D pins of
-# reserve_flits, behind A0's multiplexer on the pick.
+# reserve_flits, which A0 drives from its pick_flits register.
 puts "b1_commit_paths: worst path through [get_full_name $commit_pin], the input that the exemption takes over"
 report_checks -path_delay max -through $commit_pin -fields {slew cap fanout} -digits 1
 foreach bit {0 1 2 3} {
