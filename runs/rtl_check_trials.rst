@@ -35,12 +35,17 @@ with ``signoff run signoff/larimar_umh.toml --only rtl -D stage=trial``
    * - ``726b093`` without the ``waiting`` term in the timer's restart
      - PASS, 6 of 6 items
      - 745 s
-   * - This commit: ``waiting`` decoded from ``pending_context`` and the
+   * - ``7d68679``: ``waiting`` decoded from ``pending_context`` and the
        context field of ``net_read_request``
      - PASS, 6 of 6 items
      - 700 s
+   * - ``5113bb1``: ``7d68679`` with the picked read's size registered in
+       ``pick_flits`` (design review E4)
+     - PASS, 6 of 6 items
+     - 658 s
 
-The third and fourth lines are trial edits only. Without the ``waiting``
+The third and fourth lines are trial edits only, and the fifth line's RTL is
+``7d68679``, which keeps the change. Without the ``waiting``
 term the design is the one that design review M5 faults, so it was not
 kept. The kept change removes the two one-hot registers
 ``pending_select`` and ``request_select`` (6 flops each, neither reset, one
@@ -48,10 +53,17 @@ on the pending register's gated clock) and forms the same mask from
 registers that already hold the context's number: at a commit
 ``pick_select`` is one-hot at ``pick``, so ``pending_select`` always equalled
 the decode of ``pending_context``, and ``request_select`` the decode of the
-request's context field. Synthesis gives 58,177 logic cells and 14,210 flops
-(was 58,245 and 14,222 in signoff_v20's synthesis figures). All 12 testbench
-runs of scripts/run_bench.sh pass on it, read_races with its three phases,
+request's context field. Synthesis of ``7d68679`` gives 58,177 logic cells and
+14,210 flops (was 58,245 and 14,222 in signoff_v20's synthesis figures), and
+of ``5113bb1`` 58,262 and 14,190. All 12 testbench
+runs of scripts/run_bench.sh pass on both, read_races with its three phases,
 and the B1 patch applies with ``make b1-patch-check``.
+
+B1's patched RTL of ``5113bb1`` (``make b1-synth``) was judged the same way
+against its own synthesis netlist, with ``signoff run
+signoff/larimar_umh_b1.toml --only rtl`` and ``-D b1`` set to a folder that
+held that netlist's database and B1's design description: PASS, 6 of 6
+items, 706 s.
 
 Not found: why the check reported the registers as different with the two
 one-hot registers in place. No own equivalence check was run against it, so
