@@ -9,7 +9,7 @@
  
    // Decode the packet
    logic        is_write;
-@@ -77,6 +77,19 @@
+@@ -87,6 +87,19 @@
      end
    end
  
@@ -19,7 +19,7 @@
 +  logic header_only_next;
 +  logic header_only_none;
 +
-+  assign status_clear = config_valid & is_write & (address == 8'h03) & write_data[31];
++  assign status_clear = config_write & address_status & write_data[31];
 +  assign header_only_next = ~reset & (count_header_only | (~header_only_none & ~status_clear));
 +
 +  always_ff @(posedge clk) begin
@@ -27,9 +27,9 @@
 +  end
 +
    // Read the register after the access
-   logic [31:0] value;
- 
-@@ -85,7 +98,7 @@
+   // value is kept as a net of its own for revision B1's spares.
+   (* keep *) logic [31:0] value;
+@@ -96,7 +109,7 @@
        8'h00: value = IDENTIFIER;
        8'h01: value = {28'd0, (is_write ? burst_written : burst_lines)};
        8'h02: value = {16'd0, (is_write ? write_data[15:0] : timeout_ticks)};
@@ -67,14 +67,14 @@
    localparam int PACE_LINES = 8;
    localparam int PACE_CAP = PACE_LINES + 1;
  
-@@ -222,20 +223,50 @@
-   assign reserve_flits = pending_flits;
+@@ -228,20 +229,43 @@
  
    // Admit reads only while enough lines stay free
+   // lines_after is kept as a net of its own for revision B1's admission.
 +  // The terms are written as the spare cells form them. Bit 2 of
 +  // lines_after stands for lines_after >= 4, because lines_after is never
 +  // negative.
-   logic [7:0] lines_after;
+   (* keep *) logic [7:0] lines_after;
    logic       admit;
    logic       gap;
 +  logic       lines_eight;
@@ -103,15 +103,8 @@
 +  end
 +
 +  // Let a receiving context go on with a read of up to 3 lines that fits
-+  logic [CONTEXTS-1:0] reads_open_zero;
 +  logic                pick_receiving;
 +  logic                exempt;
-+
-+  always_comb begin
-+    for (int c = 0; c < CONTEXTS; c++) begin
-+      reads_open_zero[c] = reads_open[c] == 4'd0;
-+    end
-+  end
 +
 +  assign pick_receiving = |(pick_select & ~reads_open_zero);
 +  assign exempt = pick_receiving & (pick_flits[3:2] == 2'd0) & (pick_flits[1:0] <= lines_fit);
@@ -119,7 +112,7 @@
    // Pace reads to one host line a cycle
    // The bucket gains a credit each cycle and a committed read pays for its
    // lines one cycle later, plus one line while a prefix line waits for the
-@@ -272,7 +303,7 @@
+@@ -278,7 +302,7 @@
  
    // Commit a read and hand it to the request register
    assign transfer = pending_valid & pending_short & ~net_read_valid;

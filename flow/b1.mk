@@ -9,7 +9,7 @@ B1_RTL_FILES  := $(patsubst rtl/%,$(B1_DIR)/rtl/%,$(RTL_FILES))
 # 12 threads; run it alone, because it needs about 35 GB
 B1_THREADS    := 12
 
-.PHONY: b1-patch-check b1-rtl b1-synth b1-eco b1-connect b1-spares b1-spares-case b1-final-checks
+.PHONY: b1-patch-check b1-rtl b1-synth b1-eco b1-connect b1-connect-equiv b1-spares b1-spares-case b1-final-checks
 
 # Check that the patches apply to the RTL and testbench of this checkout
 b1-patch-check:
@@ -52,6 +52,18 @@ b1-connect: $(BUILD_DIR)/final.odb
 	@mkdir -p $(B1_DIR)/$(DESIGN)/logs
 	B1_CONNECT=1 B1_DIR=$(B1_DIR)/$(DESIGN) B1_EDITS=$(B1_EDITS) B1_LOG=$(B1_DIR)/$(DESIGN)/logs/b1_connect.log \
 	  $(call openroad,$(B1_THREADS)) -log $(B1_DIR)/$(DESIGN)/logs/b1_connect.log flow/b1_eco.tcl
+
+# Sign-off's equivalence check of the connected netlist, before routing,
+# against B1's synthesis: the edit list must form the patched RTL's logic
+B1_EQUIV_DIR  := $(B1_DIR)/connect_equiv
+b1-connect-equiv: $(B1_DIR)/design.json $(B1_DIR)/synth/1_synth.v
+	rm -rf $(B1_EQUIV_DIR)
+	mkdir -p $(B1_EQUIV_DIR)/$(DESIGN) $(B1_EQUIV_DIR)/synth
+	cp $(B1_DIR)/design.json $(B1_EQUIV_DIR)/
+	cp $(B1_DIR)/synth/1_synth.v $(B1_EQUIV_DIR)/synth/
+	NETLIST=$(B1_DIR)/$(DESIGN)/connected.v ODB=$(B1_EQUIV_DIR)/$(DESIGN)/final.odb \
+	  $(call openroad,2) scripts/netlist_odb.tcl
+	signoff run signoff/larimar_umh_b1.toml -D b1=$(B1_EQUIV_DIR) -D a0=$(BUILD_DIR) --only equiv --out $(B1_EQUIV_DIR)/signoff
 
 # Spare cells of each change, and no other cell changed
 b1-spares:

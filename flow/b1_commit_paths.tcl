@@ -26,16 +26,16 @@ sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc constraints/larimar_umh_func.sdc
 
-# Find the commit OR5 input that takes the QN of admit, as eco/b1_edits.tcl does
+# Find the commit OR gate input that takes the QN of admit, as eco/b1_edits.tcl does
 set admit_qn [get_pins {u_read_engine.admit$_SDFF_PP0_/QN}]
 set commit_pin ""
 foreach pin [get_pins -of_objects [get_nets -of_objects $admit_qn]] {
-    if {[get_property $pin direction] eq "input" && [string match OR5* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {[get_property $pin direction] eq "input" && [string match OR* [get_property [get_cells -of_objects $pin] ref_name]]} {
         lappend commit_pin $pin
     }
 }
 if {[llength $commit_pin] != 1} {
-    puts "ERROR: [llength $commit_pin] OR5 inputs take the QN of admit"
+    puts "ERROR: [llength $commit_pin] OR gate inputs take the QN of admit"
     exit 1
 }
 

@@ -59,7 +59,8 @@ module larimar_umh #(
   localparam int RESET_UNITS = 8;
 
   logic                   ready_reset;
-  logic [RESET_UNITS-1:0] reset;
+  // Each unit's reset is kept as a net of its own for revision B1's spares
+  (* keep *) logic [RESET_UNITS-1:0] reset;
   logic                   ref_reset;
 
   umh_reset_sync #(.COPIES(RESET_UNITS)) u_reset_sync (

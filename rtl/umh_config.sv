@@ -42,6 +42,16 @@ module umh_config (
   assign address = config_header[15:8];
   assign write_data = config_header[63:32];
   assign known = (address <= 8'h09);
+
+  // Keep the write strobe and the ID and STATUS decodes as nets of their own
+  // Revision B1's spares tap them; A0 reads only config_write.
+  (* keep *) logic config_write;
+  (* keep *) logic address_identifier;
+  (* keep *) logic address_status;
+
+  assign config_write = config_valid & is_write;
+  assign address_identifier = (address == 8'h00);
+  assign address_status = (address == 8'h03);
   assign burst_written = ((write_data[3:0] == 4'd0) | (write_data[3:0] > 4'd8)) ? 4'd8 : write_data[3:0];
 
   // Count events
@@ -60,14 +70,14 @@ module umh_config (
     end
   end
 
-  assign burst_write = config_valid & is_write & (address == 8'h01);
+  assign burst_write = config_write & (address == 8'h01);
 
   // Update the writable registers
   always_ff @(posedge clk) begin
     if (reset) begin
       burst_lines <= 4'd8;
       timeout_ticks <= 16'd100;
-    end else if (config_valid & is_write) begin
+    end else if (config_write) begin
       if (address == 8'h01) begin
         burst_lines <= burst_written;
       end
@@ -78,7 +88,8 @@ module umh_config (
   end
 
   // Read the register after the access
-  logic [31:0] value;
+  // value is kept as a net of its own for revision B1's spares.
+  (* keep *) logic [31:0] value;
 
   always_comb begin
     case (address)

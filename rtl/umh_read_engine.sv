@@ -94,12 +94,17 @@ module umh_read_engine #(
   logic [15:0]         timer [CONTEXTS];
   logic [4:0]          quarantine [CONTEXTS];
 
+  // Keep each context's "no read open" as a net of its own
+  // Revision B1's receiving exemption taps these nets with spare gates.
+  (* keep *) logic [CONTEXTS-1:0] reads_open_zero;
+
   // Export the context state
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
+      reads_open_zero[c] = reads_open[c] == 4'd0;
       context_open[c] = busy[c] & ~timed_out[c];
       context_generation[2*c +: 2] = generation[c];
-      context_receiving[c] = busy[c] & ~timed_out[c] & (reads_open[c] != 4'd0);
+      context_receiving[c] = busy[c] & ~timed_out[c] & ~reads_open_zero[c];
     end
   end
 
@@ -222,7 +227,8 @@ module umh_read_engine #(
   assign reserve_flits = pending_flits;
 
   // Admit reads only while enough lines stay free
-  logic [7:0] lines_after;
+  // lines_after is kept as a net of its own for revision B1's admission.
+  (* keep *) logic [7:0] lines_after;
   logic       admit;
   logic       gap;
 
