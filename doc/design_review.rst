@@ -471,11 +471,11 @@ is marked as not run yet.
      - Medium
      - The edit taps each context's ``reads_open == 0`` net and
        ``pick_select``, because eligibility already requires the context to be
-       open. The plan counts every part from the netlist.
-     - ``make b1-connect`` on the placement of commit ``1e7552e`` (connect
-       only, not routed) finds each context's ``reads_open == 0`` net as an
-       AND4 of its four ``reads_open`` QN pins and connects 27 spare cells
-       for the read admission (25 gates and 2 flops).
+       open. A0 keeps that net as ``u_read_engine.reads_open_zero`` (E6). The
+       plan counts every part from the edit list.
+     - ``make b1-connect`` on a placement of commit ``1129fab`` (connect
+       only, not routed) finds the six ``reads_open_zero`` nets by name and
+       connects 22 spare cells for the read admission (20 gates and 2 flops).
    * - E4
      - B1's exemption depends on the pick and its read size in the commit
        cycle, so it lengthens the commit path, which A0 keeps short by
@@ -507,13 +507,42 @@ is marked as not run yet.
        a write to it changes nothing, so a driver that reads 0 cannot know
        whether no message was kept header-only or the flag does not exist.
      - Medium
-     - ``ID`` reads 0x554D4842 in B1. This takes 2 of the flag change's 8
-       gates (an OA22 on ``value[0]`` and an AO22 on ``value[1]``), as
-       connected by ``make b1-connect`` on the placement of commit
-       ``1e7552e``.
+     - ``ID`` reads 0x554D4842 in B1. This takes 3 of the flag change's 9
+       gates (an INV and an OA22 on ``value[0]`` and an AO22 on
+       ``value[1]``), as connected by ``make b1-connect`` on a placement of
+       commit ``1129fab``.
      - Model test ``test_b1_identifier`` passes, and so do the ``config``
        and ``flag`` runs of ``scripts/run_bench_b1.sh``, which read ``ID``
        and expect 0x554D4842 on the patched RTL.
+   * - E6
+     - B1's edit list found most of its taps by the gates that synthesis
+       happened to build: the ``reads_open == 0`` net as an AND4 of four QN
+       pins, the borrow into bit 2 of L as an AO21, the reset as an input of
+       the AOI21 at ``admit``'s D, the address decodes as AND2, NAND2 and OR3
+       gates, and bits of the reply value behind NAND2 gates. Any change to
+       A0's RTL, or to synthesis, can map the same logic into other gates,
+       and the edit list then finds nothing.
+     - High
+     - A0 keeps every combinational net that B1 taps as a net of its own,
+       with the keep attribute: ``reads_open_zero`` and ``lines_after`` in
+       the read engine, ``config_write``, ``address_identifier``,
+       ``address_status`` and ``value`` in ``umh_config``, and each unit's
+       ``reset`` at the top. The edit list taps these by name and otherwise
+       only register pins. The one gate it still finds by kind is the
+       commit's OR gate that reads the QN of ``admit`` (any OR). With L
+       tapped, the admission change needs no XOR2 and 22 spare cells (was
+       27), and the flag change 11 (was 10).
+     - ``make b1-connect`` on the CTS database of ``5113bb1`` stopped at the
+       first ``reads_open == 0`` tap: synthesis formed the net as a NAND2 of
+       one QN and an AND3 of the other three. On a placement with only
+       ``reads_open_zero`` kept it stopped at the AO21 borrow, and with L and
+       the resets kept at the NAND2 behind ``value[31]`` (an INV there) and
+       the commit gate (an OR4 there, an OR5 before). On a placement of
+       ``1129fab`` every tap is found and 22 and 11 spare cells are
+       connected, and sign-off's equiv check proves the connected netlist
+       equal to B1's synthesis (``make b1-connect-equiv``, 83 s). The same
+       check fails on ``tests/cases/b1_edits_wrong_id.tcl``, whose ID bit 1
+       takes the inverted decode (205 registers differ).
    * - R3
      - ``burst_lines`` is 4, a receiving context's next read is 2 lines and
        L is 3. The requirements exempt a context that is already receiving
@@ -542,7 +571,7 @@ is marked as not run yet.
        path has not been timed. B1's sign-off: not run, because no B1 layout
        has been routed.
    * - R4
-     - The read admission edit needs five XOR2 (two for bit 2 of L, one for
+     - The read admission edit needed five XOR2 (two for bit 2 of L, one for
        ``L[0]`` and two for ``L[1]``), and a spare cluster holds one XOR2, so
        it takes the XOR2 of the five clusters nearest
        ``u_read_engine.admit``. On the planned grid of 15.7 um pitch, a cell
@@ -560,7 +589,8 @@ is marked as not run yet.
        the spares passed over for each gate. ``make b1-final-checks`` runs
        ``scripts/check_floorplan.py``, which counts only free spares, on
        B1's final DEF, and ``make b1-signoff`` runs it. The plan lists the
-       share and reach of the free spares among B1's targets.
+       share and reach of the free spares among B1's targets. Since A0
+       keeps L as a net (E6), the edit list uses no XOR2.
      - ``make b1-connect`` on the stand-in of route_v14, then
        ``scripts/check_floorplan.py --def connected.def --flow flow``. With
        the spare choice of ``6d41124`` the spare reach fails at 29.9 um (a
@@ -580,12 +610,16 @@ is marked as not run yet.
        against the limit of 30. The receiving state of the pick is three
        OA22 on the pick QN and ``reads_open == 0`` nets and one AO22, and
        ``lines_fit`` needs two spare flops, not three. The edit list
-       ``eco/b1_edits.tcl`` takes 27 cells for the read admission (25 gates
-       and 2 flops) and 10 for the flag (8 gates and 2 flops).
-     - ``make b1-connect`` on the placement of commit ``1e7552e`` (connect
-       only, not routed) connects 27 and 10 spare cells.
+       ``eco/b1_edits.tcl`` takes 22 cells for the read admission (20 gates
+       and 2 flops) and 11 for the flag (9 gates and 2 flops).
+     - ``make b1-connect`` on a placement of commit ``1129fab`` (connect
+       only, not routed) connects 22 and 11 spare cells.
        ``scripts/b1_spares.py`` on that placement's DEF and
-       ``connected.def`` passes with the same counts since commit
+       ``connected.def`` passes, and so does ``scripts/check_floorplan.py``
+       on ``connected.def`` (free spares 2.81% of the cell area, worst reach
+       24.4 um). On the placement of ``1e7552e``, with the earlier edit
+       list of 27 and 10 cells, ``scripts/b1_spares.py`` passed
+       since commit
        ``ca31ab4``, which leaves clock, scan-enable and scan-in pins out of a
        spare's change. Before it, header bit 63's spare flop joined both
        changes through the ``clk`` net, which every flop of the placement
@@ -732,9 +766,9 @@ is marked as not run yet.
        patches in eco/ with an ECO stage that maps each change onto A0's
        final netlist by query.
      - B1's model tests, testbench runs on the patched RTL (14 of 14) and
-       the ECO stage's edit list (27 spare cells for the admission change,
-       10 for the flag, all taps found by query) on the placement of commit
-       ``1e7552e``, connected only. Routing the B1 layout and B1's sign-off:
+       the ECO stage's edit list (22 spare cells for the admission change,
+       11 for the flag, all taps found by name or register pin) on a
+       placement of commit ``1129fab``, connected only. Routing the B1 layout and B1's sign-off:
        not run yet.
    * - C8
      - The flow kept alternatives that no longer built the design

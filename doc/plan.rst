@@ -2039,11 +2039,12 @@ Read admission
 A0 registers ``admit`` from the compare ``free_lines - pending_left >= 8``
 (the count L of doc/interface.rst). B1 changes the D input of that flop to
 ``L >= 8 | (L[2] & burst_lines <= 4)``, which equals ``L >= 8 | (L >= 4 &
-burst_lines <= 4)`` because L is never negative. Bit 2 of L comes from two
-XOR2 on ``free_lines[2]``, ``pending_left[2]`` and the borrow into bit 2, all
-of which A0's compare already has. The reset of ``admit`` sits in A0's gate
-on its D input, so the new term takes the same reset through a NOR2. Since the
-flop and its inputs stay where they are, this part adds no long path.
+burst_lines <= 4)`` because L is never negative. A0 keeps L as a net of its
+own (``u_read_engine.lines_after``, with the keep attribute), and the edit
+taps its bits 0 to 2 by name. The reset of ``admit`` sits in A0's gate on its
+D input, so the new term takes the read engine's reset, which A0 also keeps
+as a net (``reset[4]``), through an INV and a NOR2. Since the flop and its
+inputs stay where they are, this part adds no long path.
 
 The exemption for receiving contexts needs two spare flops, loaded every cycle
 with ``lines_fit``, which is ``L[1:0]`` held at 3 from 4 lines up
@@ -2056,18 +2057,17 @@ the picked read's size (the D input of ``reserve_flits``, driven from A0's
 ``pick_flits`` register). Below 4 lines
 ``lines_fit`` is L itself, and from 4 lines up every read of up to 3 lines
 fits, so the compare gives n <= L. The term is ORed with ``admit`` where the
-commit gate reads it: the input of the commit's OR5 that took the QN of
+commit gate reads it: the input of the commit's OR gate that took the QN of
 ``admit`` moves to an AO22 that forms ``~admit & ~exempt``. Eligibility
 already requires the picked context to be open and not timed out, so the OR
 over ``pick_select`` gives exactly ``context_receiving`` of the pick. The RTL
 computes ``context_receiving`` as a signal of its own, but the netlist keeps
-no net for it. Synthesis merges it into each context's timeout logic, and
-the ``reads_open == 0`` net is the part that the edit can tap. The RTL keeps
-four ``reads_open`` flops for each context, one for each read number, and
-synthesis forms that net in an AND4 of their four QN pins, which the edit
-finds by query for each context. On route_v14 and route_v15, which were built
-before read numbers were held to their last flit, it was an AND3 of the three
-flops of a count of open reads.
+no net for it, because synthesis merges it into each context's timeout logic.
+A0 therefore keeps each context's ``reads_open == 0`` as a net of its own
+(``u_read_engine.reads_open_zero``, with the keep attribute), and the edit taps
+it by name. The RTL keeps four ``reads_open`` flops for each context, one for
+each read number, and synthesis is free to form the net from them in any
+gates.
 
 .. list-table:: Spare gates, read admission (``CONTEXTS`` = 6)
    :header-rows: 1
@@ -2077,9 +2077,9 @@ flops of a count of open reads.
    * - ``burst_lines <= 4``
      - 2
    * - Bit 2 of L with the reset, and the new ``admit`` input
-     - 4
+     - 3
    * - ``lines_fit`` for the spare flops
-     - 7
+     - 3
    * - n <= 3 and ``n[1:0] <= lines_fit``
      - 6
    * - Receiving state of the pick
@@ -2087,14 +2087,14 @@ flops of a count of open reads.
    * - OR into the commit
      - 2
    * - Total
-     - 25, and 2 spare flops, 27 spare cells
+     - 20, and 2 spare flops, 22 spare cells
 
 The exemption is the one part of B1 on the commit path, because it depends on
 the pick of the commit cycle. Its longest path in ``eco/b1_edits.tcl`` has
 five spare gates. It starts at the picked read's size (the D inputs of
 ``reserve_flits``, driven from A0's ``pick_flits`` register) and runs through
 ``under_1`` (NAND2), ``read_fits`` (AO22), ``short_fit_n`` (NAND2),
-``exempt_n`` (AO22) and ``admit_or_exempt_n`` (AO22) to the commit's OR5
+``exempt_n`` (AO22) and ``admit_or_exempt_n`` (AO22) to the commit's OR
 input that took the QN of ``admit``. The path from the ``pick_select`` flops
 has four (``idle_01``, ``idle_0123``, ``exempt_n`` and ``admit_or_exempt_n``).
 
@@ -2123,8 +2123,11 @@ Header-only flag
 The flag is a spare flop in a cluster beside ``umh_config``. It holds the flag
 inverted (``header_only_none``), so its D input is ``reset |
 ~(count_header_only | (header_only_seen & ~clear))``, a NAND2 and an AO22 from
-the flop's QN, with ``reset`` the logic reset copy of ``umh_config`` and
-``clear = config_valid & is_write & address == 3 & config_header[63]``.
+the flop's QN, with ``reset`` the logic reset of ``umh_config`` (``reset[3]``)
+and ``clear = config_write & address == 3 & config_header[63]``. A0 keeps
+``config_write`` (``config_valid & is_write``) and the decodes of address 0
+and address 3 (``address_identifier``, ``address_status``) as nets of their
+own, which the edit taps by name; the clear takes a NAND2 and an AO22.
 ``count_header_only`` is the registered event that also counts
 ``HEADER_ONLY``, so the flag and the counter change at the same edge.
 
@@ -2135,14 +2138,14 @@ ingress input register in every cycle, and the RTL patch loads
 cycle after ``config_first``, when it holds the bit of the configuration
 packet.
 
-The reply value's bit 31 (``u_config.value[31]``, the net that loads
-``reply_entry[*][41]``) is ORed with the AND of ``address == 3`` and the flag's
-next state, through an OA22 on an input of the NAND2 that forms it, so a reply
-carries the flag after the access. ``ID`` changes from 0x554D4841 to
-0x554D4842 on ``value[1:0]`` when the address is 0. Bit 0 comes from an OA22
-that reads ``u_config.value[0]`` itself and takes over its four loads, because
-A0 forms that bit in a NAND2 and has no net of its complement. The decodes of
-address 3 and address 0 are A0's own OR3 nets, so no gate is spent on them.
+A0 keeps the reply value (``u_config.value``) as a net of its own. Bit 31,
+the net that loads ``reply_entry[*][41]``, is ORed with the AND of ``address
+== 3`` and the flag's next state in an AO22, after an INV that gives the next
+state's true polarity, so a reply carries the flag after the access. ``ID``
+changes from 0x554D4841 to 0x554D4842 on ``value[1:0]`` when the address is
+0: bit 0 is ANDed with the inverted decode (an INV and an OA22) and bit 1 ORed
+with the decode (an AO22). Each of the three spares reads its bit and takes
+over every load of that bit's net.
 
 .. list-table:: Spare gates, header-only flag
    :header-rows: 1
@@ -2150,21 +2153,25 @@ address 3 and address 0 are A0's own OR3 nets, so no gate is spent on them.
    * - Part
      - Gates
    * - Clear
-     - 3
+     - 2
    * - Flag next state
      - 2
    * - Reply bit 31
-     - 1
-   * - ``ID`` bits 1:0
      - 2
+   * - ``ID`` bits 1:0
+     - 3
    * - Total
-     - 8, and 2 spare flops, 10 spare cells
+     - 9, and 2 spare flops, 11 spare cells
 
-These counts are those of the edit list ``eco/b1_edits.tcl``. ``make
-b1-connect`` on the placement of commit ``1e7552e`` finds every tap and
-connects 27 and 10 spare cells, and ``scripts/b1_spares.py`` on that
-placement's DEF and ``connected.def`` counts the same cells and passes. That
-layout was connected only, not routed.
+These counts are those of the edit list ``eco/b1_edits.tcl``. It taps A0
+only at register pins and at the nets that A0 keeps for it, so a new
+synthesis of A0 does not move its taps; the one gate that it finds by kind is
+the commit's OR gate on the QN of ``admit``. ``make b1-connect`` on a
+placement of commit ``1129fab`` finds every tap and connects 22 and 11 spare
+cells. ``make b1-connect-equiv`` then runs sign-off's equiv check on the
+connected netlist against B1's synthesis, and it passes. ``scripts/b1_spares.py``
+on that placement's DEF and ``connected.def`` counts the same cells and
+passes. That layout was connected only, not routed.
 
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
