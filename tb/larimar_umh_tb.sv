@@ -2804,11 +2804,55 @@ module larimar_umh_tb;
     end_phase(title);
   endtask
 
+  // A remainder of one read, offered while net_read_ready is low, with TIMEOUT at 1
+  // The read waits in the request register with no other read of its context committed or pending, and the
+  // context must not time out while it waits: the completion has status 0 and every byte.
+  task automatic races_held_last_read();
+    string title = "last read held in the request register";
+    int id;
+    int rid;
+    int offered = 0;
+    realtime held_from;
+    begin_phase(title);
+    add_config(1, 2, 1);
+    add_config(1, 1, 8);
+    id = add_message(298, 16'h0C24, 32'hB3000);
+    wait_stored(id);
+    wait_idle(2000);
+    wait_until(tick_edge(next_tick(max2(edge_count, read_blackout_end))) + 20);
+
+    // Hold ready low from before the receive for 3 us, several ticks
+    net_read_ready_percent = 0;
+    held_from = $realtime;
+    rid = add_receive({32'hB3000, 16'h0C24}, 48'h0, 0, 298);
+    while ($realtime < held_from + 3000.0) begin
+      @(posedge clk);
+      if (net_read_valid)
+        offered++;
+    end
+    net_read_ready_percent = 100;
+    $display("  net_read_ready high again at cycle %0d, the read was offered in %0d cycles while it was low",
+             edge_count + 1, offered);
+    if (offered == 0)
+      fail("no read was offered while net_read_ready was low");
+    wait_receive_done(rid, 8000);
+    if (!deliveries.exists(rid) || !deliveries[rid].done)
+      fail($sformatf("receive %0d did not complete within 8,000 cycles of net_read_ready rising", rid));
+    else if (deliveries[rid].status != 0 || deliveries[rid].position != 298)
+      fail($sformatf("receive %0d completed with status %0d and %0d bytes, expected status 0 and 298 bytes", rid,
+                     deliveries[rid].status, deliveries[rid].position));
+    else
+      $display("  completion with status 0 and 298 bytes at cycle %0d", deliveries[rid].completed_edge);
+    wait_cycles(1000);
+    end_phase(title);
+  endtask
+
   task automatic run_read_races();
     max_cycles = 200000;
     races_out_of_order();
     races_held_read();
     races_error_at_timeout();
+    races_held_last_read();
   endtask
 
   // Send one-flit messages with receives posted as they arrive, dropping finished deliveries to keep the bench fast
