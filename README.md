@@ -20,107 +20,87 @@ layouts got here.
 
 ## Targets and results
 
-The A0 column is route_v16, the layout of the repaired RTL (`1e7552e`). It
-was built by `make signoff` in a worktree of `e7acce1` from an empty build
-folder, and its repair ECO, finish and sign-off were then run again at
-`5434af5` (runs/route_v16.rst). The sign-off run of that layout, `signoff
-run signoff/larimar_umh.toml --record`, is in runs/signoff_v20.txt and
-runs/signoff.csv, and the run before the ECO change is in
-runs/signoff_v19.txt. Both give `SIGNOFF FAIL`, so A0 is not signed off.
-`9a6fa9d` changes the repair ECO again and has not been run. The macros
-have typical views only, so timing, power and IR figures are estimates. B1
-has not been laid out, so its column gives only figures of the patched RTL
-and of its connections on A0's placement.
+The A0 column is route_v17, the layout of the RTL of `5113bb1`, built by
+`make signoff` in a worktree of `5113bb1` from an empty build folder
+(runs/route_v17.rst). Its repair ECO, finish and sign-off were still running
+when this README was written, so the column gives the figures of the stages
+that had finished and says where a figure is not yet known. The last layout
+that went through sign-off is route_v16, of `1e7552e` (runs/route_v16.rst,
+runs/signoff_v20.txt, `SIGNOFF FAIL` on the rtl check and one notch marker).
+The macros have typical views only, so timing, power and IR figures are
+estimates. B1 has not been laid out, so its column gives only figures of the
+patched RTL and of its connections on A0's placement.
 
-| Target | Goal | A0, route_v16 (sign-off at `5434af5`) | B1 |
+The RTL on main is newer than route_v17: `1129fab` makes A0 keep the nets
+that B1's edit list taps (design review E6), and `4fd7ac8` adds a testbench
+phase. B1's edit list fits only that RTL, so A0 has to be laid out once more
+from main before B1's ECO can run.
+
+| Target | Goal | A0, route_v17 (`5113bb1`) | B1 |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, OCV, 30 ps uncertainty | 0 | +7.1 ps (+91.9 at TT, +130.7 at FF); `shift` +832.1 ps | not built |
-| Hold in `func` at SS and FF, 8 ps uncertainty | 0 | +11.0 ps at SS, +4.5 ps at FF (+8.5 at TT) | not built |
-| Port budgets: matching engine, network, host and events | 375, 470, 515 ps | met, in sign-off's slack check | not built |
-| Port registers from the mean clock arrival | within 47.15 ps | worst 34.4 ps (SS) | not built |
-| Clock slew at the registers | at most 60 ps | 37.8 ps at TT | not built |
-| Slew and capacitance | Liberty limits | met at every corner (worst slew 310.1 ps at SS, against 320) | not built |
-| Utilization at the start of placement, spares included | 49.5% to 50.5% | 49.95% | not built |
+| Setup in `func` at SS, OCV, 30 ps uncertainty | 0 | +3.5 ps at SS on the flow's own extraction after the threshold swaps; sign-off not yet run | not built |
+| Hold in `func` at SS and FF, 8 ps uncertainty | 0 | repair ECO running (9 delay cells) | not built |
+| Port budgets: matching engine, network, host and events | 375, 470, 515 ps | sign-off not yet run | not built |
+| Port registers from the mean clock arrival | within 47.15 ps | worst 34.5 ps (flow's own figure at SS) | not built |
+| Clock slew at the registers | at most 60 ps | sign-off not yet run | not built |
+| Slew and capacitance | Liberty limits | 0 pins over at SS and FF on the flow's own extraction | not built |
+| Utilization at the start of placement, spares included | 49.5% to 50.5% | final checks not yet run | not built |
 | Die area (bounding box of the L) | 104,400 to 106,700 um2 | 104,434 um2, 342.90 x 304.56 um | not built |
-| SLVT share of cells | at most 28% | 3.1% of 77,086 cells | not built |
-| Static IR drop per rail at TT | at most 2% | 1.428% | not built |
-| Spare cells | 2% to 3% of cell area, every kind within 25 um | 2.54% free, worst 18.1 um | not built |
-| Spare cells of each B1 change, flops included | at most 30 | does not apply | 27 and 10 connected on the placement of `1e7552e`, not routed |
-| Scan chains that shift | 17 of 17 | 17 of 17 | not built |
-| Control outputs after reset | never unknown | known on the RTL and `final.v` | not built |
-| Routing, DRC, LVS, equivalence | clean | DRC, LVS and equiv pass; routing 1 marker (M2 line end at the notch); the rtl check reports 3 outputs and 1,836 registers different (fails) | not built |
+| SLVT share of cells | at most 28% | 3.07% after the threshold swaps | not built |
+| Static IR drop per rail at TT | at most 2% | sign-off not yet run | not built |
+| Spare cells | 2% to 3% of cell area, every kind within 25 um | 2.85% placed | 2.81% free, worst 24.4 um, on a placement of `1129fab`, connected only |
+| Spare cells of each B1 change, flops included | at most 30 | does not apply | 22 and 11 connected on a placement of `1129fab`, not routed |
+| Scan chains that shift | 17 of 17 | final checks not yet run | not built |
+| Control outputs after reset | never unknown | final checks not yet run | not built |
+| Routing, DRC, LVS, equivalence | clean | routing stage: 1 marker at the notch (M4); sign-off not yet run | equiv of the connected netlist to B1's synthesis passes (`1129fab`) |
 | GDS XOR of A0 and B1 through the contact layer | empty | does not apply | not built |
 | Search result after acceptance | at most 72 cycles | 70 | 70 on the patched RTL |
 | Response flit to host port, unstalled | at most 8 cycles | 7 | 7 on the patched RTL |
 | Ingress flits, host lines per 1,000 cycles | at least 980 each | 999, 991 | 999, 991 on the patched RTL |
-| Coverage of lines and branches | at least 90% each | 99.587%, 99.5% | not run |
-| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 20 of 20 | not run |
-| Logic cells at synthesis, buffers and ties aside | about 50,000 | 58,245 (`CONTEXTS` = 6) | not built |
-| Power on the sustained workload at TT | | 199.3 mW | not built |
+| Coverage of lines and branches | at least 90% each | 99.588%, 99.5% | not run |
+| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 19 of 20 (`5113bb1`; the control survivor is caught by `4fd7ac8`) | not run |
+| Logic cells at synthesis, buffers and ties aside | about 50,000 | 58,262 (`CONTEXTS` = 6) | not built |
+| Power on the sustained workload at TT | | sign-off not yet run | not built |
 
 ## Status
 
-A0 is not signed off. route_v16's sign-off at `5434af5`
-(runs/signoff_v20.txt) fails on:
+A0 is not signed off. What changed since route_v16:
 
-- rtl. 3 of 890 outputs (`event_data[1]`, `[6]` and `[7]`, constant in
-  both) and 1,836 of 14,341 registers are reported different from the RTL.
-  Of the registers, 1,509 have no partner, among them names such as
-  `u_search.queue_tail[0]` that the check lists as only in the RTL and as
-  only in the final netlist. In the same run, equiv proves the final netlist
-  equal to the synthesised one and gatesim passes the bench on both. The
-  result is the same on both runs of route_v16. The cause is not found.
-  route_v15, of the RTL before the repair, passed this check.
-- routing. One M2 line end of `_09111_` lies 13 nm from the notch's
-  obstruction. The routing stage left it. Routing the net again in the
-  repair ECO put it back, and so did a 0.1 um guard around it, which only
-  moved it one track lower.
-- clocks and electrical, only on route_v15's two pending rows for clock
-  slew at TT and capacitance at FF, which that worktree still held. Nothing
-  fails under them now, so `62aba40` removes them and signoff/pending is
-  empty.
-
-The repair ECO changes of `5434af5` removed the other misses of the first
-run (runs/signoff_v19.txt). The delay cells of two key macro pins had been
-placed at the macro's origin, with 438.9 and 417.8 ps of slew at SS; they
-now stand beside their pins. `9a6fa9d` lengthens the guard at the notch
-marker to 1 um along the obstruction's edge. It has not been run.
-
-`make final-checks` passes on the layout of `5434af5`: the floorplan rules
-(49.95% at the start of placement, spares 2.54% free with a worst reach of
-18.1 um, SLVT 3.1% of 77,086 cells), 17 of 17 scan chains shift, and the
-four-state reset simulation passes on the RTL and `final.v`. `clk`
-insertion is 459.7 to 596.2 ps at SS (skew 136.5 ps) and 297.2 to 367.5 ps
-at FF (skew 70.3 ps). The macros are clocked 80.6 ps ahead of the mean
-register at SS and 45.7 ps at FF.
-
-The read-path repair of `1e7552e` is in the RTL. The testbench run
-`read_races` fails each of its three phases on the RTL before it and passes
-them after it, and sign-off's bench (16 items), coverage, mutants and
-gatesim pass on it.
-
-B1:
-
-- The RTL and testbench patches apply to the repaired RTL. Sign-off's
-  design and bench checks pass on B1's design description (`make
-  b1-signoff-quick`), whose 12 runs include `reorder` and `read_races`.
-- Its edit list connects 27 and 10 spare cells on the placement of
-  `1e7552e` (connect-only, not routed). B1 has not been routed, so its
-  gate-level runs, timing and sign-off are not done.
+- The rtl check. route_v16's two sign-off runs failed it with 3 outputs and
+  1,836 registers reported different. Judged alone on synthesis netlists
+  (runs/rtl_check_trials.rst), the check passes on route_v15's RTL and fails
+  on route_v16's, and it passes once the read engine's mask of reads waiting
+  for the network is formed from the context numbers that the pending and
+  request registers already hold, in place of two unreset one-hot registers
+  (`7d68679`). It passes on the synthesis of `5113bb1` and of `1129fab`, and
+  on B1's patched RTL. Why it failed on the one-hot registers is not known.
+- Design review E4. A0 registers the picked read's size beside the pick
+  (`pick_flits`, `5113bb1`), so B1's exemption taps a register, not the
+  multiplexer that left it no time. B1's commit path has not been timed.
+- Design review E6. B1's edit list found its taps by the kind of gate that
+  synthesis had built; on `5113bb1` it found none of its `reads_open == 0`
+  nets. `1129fab` keeps the tapped nets in A0 by name, the edit list takes
+  22 and 11 spare cells (was 27 and 10), and on a placement of `1129fab`
+  every tap is found, sign-off's equiv check proves the connected netlist
+  equal to B1's synthesis, and the spare checks pass
+  (runs/b1_connect_1129fab.rst).
+- Sign-off's mutant check on `5113bb1` left a control mutant
+  (`net_read_valid` stuck at 0 in `waiting`). Phase 4 of `read_races`
+  (`4fd7ac8`) catches it.
 
 Open:
 
-- The rtl check's failure on route_v16.
-- The notch marker: a run of the repair ECO of `9a6fa9d` and its sign-off.
-- B1's exemption for receiving contexts taps the picked read's size. That
-  net arrives at the commit register with no slack, so A0 needs a
-  registered tap before it is final (design review E4). route_v16 does
-  not have it.
-- B1's layout, sign-off and GDS XOR, and the hand-off views.
+- route_v17's repair ECO, finish, sign-off and final checks (running), and
+  the notch marker, which the routing stage left again, now on M4.
+- A0's layout of main's RTL (`1129fab`), then B1's ECO, sign-off and GDS
+  XOR, and the hand-off views.
+- B1's commit path through the exemption has not been timed.
 - The clock reaches the tree's root through four repair buffers, and the
   gated subtrees through delay buffers (design review C4).
 - The mutant `u_search.reference_quarter[1]` stuck at 0 survives the
   mutant check. Only the long `wrap` run catches it.
+- The repair ECO's detailed route stops on DRT-1231 at a pin that no edit
+  touched and retries; on route_v17 it stopped twice.
 
 ## RTL changes since freeze
 
@@ -139,6 +119,9 @@ coverage and mutant results on the RTL after the change.
 | Ready inputs on at most five flops: four read pointer copies of the host queue and of a new two-entry event buffer | `bb9b09a` | sign-off of route_v13, 26 of 33 failing endpoints from `event_ready`; `host_write_ready` through six buffers on eco_wire_v13 | the same bench figures; 99.585%, 99.498%; 29 of 30, 20 of 20 (testbench `5b7468f`) |
 | Staging reads keep registered live and ending flags, each context a third line, and the bypass selects last | `bb9b09a` | worst setup path of route_v14, +1.5 ps through about 25 cells | as the row above |
 | Read numbers held until their read's last flit, the timeout counted only from reads that the network has taken, and a flit taken on the timeout's edge counted before it (review R2, M5, M6) | `1e7552e` | testbench run `read_races`, whose three phases fail on the RTL before it | 12 of 12 runs; 999 / 991 / 70 / 7; 99.587%, 99.5%; 29 of 30, 20 of 20 (CI's checks in a clean clone of `979b299`) |
+| The mask of reads waiting for the network formed from the context numbers in the pending and request registers, in place of two one-hot registers | `7d68679` | sign-off's rtl check of route_v16 (runs/rtl_check_trials.rst) | 12 of 12 runs; the rtl check passes on its synthesis |
+| The picked read's size registered beside the pick (review E4) | `5113bb1` | B1's exemption behind a multiplexer that left it no time | 12 of 12 runs; 999 / 991 / 70 / 7; 99.588%, 99.5%; 29 of 30, 19 of 20 (CI's checks in a clean clone of `d65aa9e`) |
+| Nets that B1 taps kept by name: `reads_open_zero`, `lines_after`, `config_write`, the ID and STATUS decodes, the reply value, each unit's reset (review E6) | `1129fab` | B1's edit list found no `reads_open == 0` net on `5113bb1` | 12 of 12 runs; B1's equiv on the connected netlist passes |
 
 The bench figures are ingress flits and host lines per 1,000 cycles, and the
 search and response latencies in cycles. Coverage gives lines and branches.
@@ -155,6 +138,7 @@ search and response latencies in cycles. Coverage gives lines and branches.
 | `make final-checks` | Own checks of the finished layout: floorplan rules, utilization, SLVT and spares, scan shift and four-state simulations on `final.v`, clock insertion and skew |
 | `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order of the finished layout (doc/integration.rst) |
 | `make b1-rtl`, `make b1-synth`, `make b1-eco` | Revision B1: the patched copy of the RTL, its synthesis, and the metal-only ECO on A0's finished layout |
+| `make b1-connect`, `make b1-connect-equiv` | B1's spares connected on A0's finished layout without routing, and sign-off's equiv check of that netlist against B1's synthesis |
 | `make model` | The two Murphi protocol models and their seeded faults (outside CI) |
 | `make lint` | Verilator lint of the RTL |
 
@@ -162,8 +146,8 @@ Each stage runs at a fixed thread count set in flow/flow.mk and
 flow/backend.mk and recorded with its inputs, so a stage repeats exactly from
 the same inputs. Two placements from two empty build folders gave the same
 netlist and DEF (`scripts/compare_builds.py`). `build/` may be a link to a
-larger disk. Give detailed routing the machine, because on route_v16 it took
-93.2 minutes and up to 39.9 GB.
+larger disk. Give detailed routing the machine, because on route_v17 it took
+103.6 minutes and up to 39.9 GB.
 
 ## Tools
 
