@@ -290,11 +290,13 @@ is marked as not run yet.
        full response lifetime after it (commit ``1e7552e``).
      - Phase 2 of ``test=read_races`` passes. On the RTL before ``1e7552e``
        it fails with the status 3 completion and the read offered after it.
-       Phase 4 holds the last read of a message in the request register,
-       with no other read of the context pending, past several ticks. It
-       passes, and it fails (status 3 after 256 of 298 bytes) on the mutant
-       that drops the request register's term from ``waiting``, which
-       survived sign-off's mutant check on ``5113bb1``.
+       Phase 4 holds the one read of a message in the request register,
+       with no other read of its context pending, for 3 us, once in each of
+       the six contexts. It passes, and it fails (status 3 after 256 of 298
+       bytes) when the request register's term of ``waiting`` is stuck at 0
+       for any one context, as in the mutant that survived sign-off's mutant
+       check on ``5113bb1`` and on ``4fd7ac8``, whose phase 4 used one
+       context only.
    * - M6
      - ``TIMEOUT`` is 1 tick, and the one flit of a read, an error flit, is
        taken at the edge at which the context's timeout falls due. The

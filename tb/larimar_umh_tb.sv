@@ -2804,45 +2804,65 @@ module larimar_umh_tb;
     end_phase(title);
   endtask
 
-  // A remainder of one read, offered while net_read_ready is low, with TIMEOUT at 1
-  // The read waits in the request register with no other read of its context committed or pending, and the
-  // context must not time out while it waits: the completion has status 0 and every byte.
+  // Six remainders of one read each, one in every context, offered while net_read_ready is low, with TIMEOUT at 1
+  // The network takes one read every 3 us, so that each context's read waits alone in the request register,
+  // with no other read of its context committed or pending, for several ticks. No context may time out: every
+  // completion has status 0 and every byte.
+  function automatic int reads_taken_by(int rids[$]);
+    int count = 0;
+    foreach (rids[i])
+      if (deliveries.exists(rids[i]))
+        count += deliveries[rids[i]].reads;
+    return count;
+  endfunction
+
   task automatic races_held_last_read();
-    string title = "last read held in the request register";
-    int id;
-    int rid;
-    int offered = 0;
+    string title = "last reads held in the request register";
+    int ids[$];
+    int rids[$];
+    int start;
+    int taken_before;
+    int episodes = 0;
     realtime held_from;
     begin_phase(title);
     add_config(1, 2, 1);
     add_config(1, 1, 8);
-    id = add_message(298, 16'h0C24, 32'hB3000);
-    wait_stored(id);
+    for (int i = 0; i < 6; i++)
+      ids.push_back(add_message(298, 16'h0C24, 32'hB3000 + i));
+    wait_stored(ids[$]);
     wait_idle(2000);
     wait_until(tick_edge(next_tick(max2(edge_count, read_blackout_end))) + 20);
 
-    // Hold ready low from before the receive for 3 us, several ticks
     net_read_ready_percent = 0;
-    held_from = $realtime;
-    rid = add_receive({32'hB3000, 16'h0C24}, 48'h0, 0, 298);
-    while ($realtime < held_from + 3000.0) begin
-      @(posedge clk);
-      if (net_read_valid)
-        offered++;
+    foreach (ids[i])
+      rids.push_back(add_receive({32'hB3000 + i, 16'h0C24}, 48'h0, 0, 298));
+    start = edge_count;
+    while (reads_taken_by(rids) < 6 && edge_count - start < 40000) begin
+      held_from = $realtime;
+      while ($realtime < held_from + 3000.0)
+        @(posedge clk);
+      if (!net_read_valid) begin
+        fail($sformatf("no read offered after %0d of 6 reads were taken", reads_taken_by(rids)));
+        break;
+      end
+      taken_before = reads_taken_by(rids);
+      net_read_ready_percent = 100;
+      while (reads_taken_by(rids) == taken_before)
+        @(posedge clk);
+      net_read_ready_percent = 0;
+      episodes++;
     end
     net_read_ready_percent = 100;
-    $display("  net_read_ready high again at cycle %0d, the read was offered in %0d cycles while it was low",
-             edge_count + 1, offered);
-    if (offered == 0)
-      fail("no read was offered while net_read_ready was low");
-    wait_receive_done(rid, 8000);
-    if (!deliveries.exists(rid) || !deliveries[rid].done)
-      fail($sformatf("receive %0d did not complete within 8,000 cycles of net_read_ready rising", rid));
-    else if (deliveries[rid].status != 0 || deliveries[rid].position != 298)
-      fail($sformatf("receive %0d completed with status %0d and %0d bytes, expected status 0 and 298 bytes", rid,
-                     deliveries[rid].status, deliveries[rid].position));
-    else
-      $display("  completion with status 0 and 298 bytes at cycle %0d", deliveries[rid].completed_edge);
+    $display("  %0d reads taken in %0d episodes of net_read_ready, each after 3 us low", reads_taken_by(rids),
+             episodes);
+    foreach (rids[i]) begin
+      wait_receive_done(rids[i], 8000);
+      if (!deliveries.exists(rids[i]) || !deliveries[rids[i]].done)
+        fail($sformatf("receive %0d did not complete within 8,000 cycles", rids[i]));
+      else if (deliveries[rids[i]].status != 0 || deliveries[rids[i]].position != 298)
+        fail($sformatf("receive %0d completed with status %0d and %0d bytes, expected status 0 and 298 bytes",
+                       rids[i], deliveries[rids[i]].status, deliveries[rids[i]].position));
+    end
     wait_cycles(1000);
     end_phase(title);
   endtask
