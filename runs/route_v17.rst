@@ -46,8 +46,9 @@ Synthesis to routing
      - 103.6 min, 39.9 GB (stage 118.7 min)
 
 The one marker left by the routing stage is again at the notch, now on M4:
-a line end of ``match_message_header_9_port`` 61 nm long, ending on the
-notch's west edge at x = 222.912 um (``route_drc.rpt``)::
+a metal spacing marker between a wire of ``match_message_header_9_port``
+and the notch's obstruction, whose west edge lies at x = 222.912 um
+(``route_drc.rpt``)::
 
     violation type: Metal Spacing
         srcs: obstruction: ... net:match_message_header_9_port
@@ -75,4 +76,62 @@ changed, 17 wires were taken out, and one guard was set on M4 at the notch
 marker (0.1 um deep along the obstruction's edge, 1 um on either side).
 The router stopped on DRT-1231 at ``u_merge.stage1_data[340]/SI`` in its
 first attempt and at ``u_merge.entry_data[209]/SE`` in its second, and
-each retry took that pin's net out.
+each retry took that pin's net out. The third attempt's passes left 118,
+then 104 markers, and 104 after its tenth pass
+(``reports/eco_repair_summary.txt``: 92.7 min of detailed routing, 95.5 min
+for the stage, 77,436 cells). The router's report lists 74 shorts, 15
+end-of-line keep-outs, 8 metal spacings, 4 end-of-line spacings, 2 cut
+shorts and 1 cut spacing; the shorts lie in rows about 4 um apart on M4,
+for example between ``match_receive_request_97_port`` and ``net3605`` at
+y = 121.344 um. Sign-off's own routing check found none of them (below).
+
+Sign-off
+--------
+
+``make signoff`` (runs/signoff_v21.txt, figures in runs/signoff.csv) gives
+``SIGNOFF FAIL``: 25 checks pass, and routing, slack and electrical fail.
+
+- Timing: setup in ``func`` -0.2 ps at SS on one of 32,567 endpoints,
+  +92.9 ps at TT and +130.9 ps at FF; hold +10.5 / +8.6 / +5.0 ps at
+  SS / TT / FF; ``shift`` setup +841.2 ps at SS. The one miss runs from
+  the input port ``net_response_data[146]`` through two hold cells
+  (``hold5821``, ``hold5822``, HB4xp67, the second 172.8 ps with a 133 ps
+  output slew) to ``u_staging.g_lane[2].u_regfile.write_data[18]``
+  (runs/route_v17_paths.txt). The flow's own extraction gave +3.5 ps at SS.
+- Electrical: one pin over the slew limit at SS, ``_77688_/B`` at 322.5 ps
+  against 320 ps. The repair ECO's own extraction, with its 3% margin, had
+  no pin over.
+- Routing: one marker, the routing stage's M4 spacing marker of
+  ``match_message_header_9_port`` at the notch, now at y = 282.588 um,
+  2.3 um below the guard that the repair ECO set at y = 284.888 to
+  286.912 um. The guard moved the wire along the notch's edge and did not
+  remove the marker.
+- rtl passes (6 of 6, 1,879 s), with equiv, gatesim (24 runs), LVS, DRC,
+  structure, crossings, coverage (99.588% lines, 99.5% branches) and
+  mutants (29 of 30, and 19 of 20 in control: the survivor is
+  ``net_read_valid`` stuck at 0 in ``waiting``, which phase 4 of
+  ``read_races`` catches since ``9bbe16e``). IR drop 1.407%, power
+  198.1 mW. The lock check compared the locked limits and passed.
+- Timing, power and IR are estimates, because the SRAM views are typical
+  only.
+
+``make final-checks`` passes: the floorplan rules (49.92% of the L core at
+the start of placement; spares 2.54% free, worst reach 18.0 um; SLVT 3.1%
+of 77,436 cells), 17 of 17 scan chains shift, and the four-state reset
+simulation passes on the RTL and ``final.v``. ``clk`` insertion at SS is
+467.5 to 545.3 ps (mean 491.5, skew 77.9 ps), and the macros are clocked
+69.2 ps ahead of the mean register.
+
+.. image:: route_v17.png
+
+.. image:: route_v17_density.png
+
+Not done
+--------
+
+- The three misses were not repaired, so route_v17 is not signed off.
+  Setup misses by 0.2 ps on a port path through two hold cells, one slew
+  is 2.5 ps over, and the notch marker came back (M4 spacing beside a port pin). Each would need another
+  run of the repair ECO, finish and sign-off (about 2.5 hours here).
+- The RTL on main (``1129fab``, nets kept for B1) is not in this layout, so
+  A0 is laid out once more before B1's ECO.

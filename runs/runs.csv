@@ -72,3 +72,6 @@ eco_v16,e7acce1 (runs/route_v16.rst),"make signoff from an empty build folder on
 signoff_v19,e7acce1 (runs/route_v16.rst),"sign-off recorded (SIGNOFF FAIL: 23 pass; rtl 3 outputs and 1836 registers reported different, cause not found; routing 1 marker at the notch; electrical 2 delay-cell outputs over the slew limit at SS; clocks and electrical pending rows with nothing under them); final-checks stopped after the floorplan check",+7.1 (func SS; +91.9 TT; +130.7 FF),0,+4.5 (FF); SS +11.0; TT +8.5,0,1 in sign-off's routing check; 0 judged deck markers,12269,77086
 eco_v16b,5434af5 (runs/route_v16.rst),"repair ECO run again in the same build folder with delay cells at their pins and a 0.1 um guard at the notch marker: same edits, DRT-1231 retry, router passes 188/33/31 markers (61.1 min); finish",+7.1 (func SS; own extraction before the ECO),0,-14.8 (FF; own extraction before the ECO),0 (incremental),31 in the router's report,,77086
 signoff_v20,5434af5 (runs/route_v16.rst),"sign-off recorded (SIGNOFF FAIL: 23 pass; rtl as signoff_v19; routing 1 marker, the notch line end one track lower; no slew or capacitance pin over any limit; clocks and electrical fail only on the two pending rows still in that worktree)",+7.1 (func SS; +91.9 TT; +130.7 FF),0,+4.5 (FF); SS +11.0; TT +8.5,0,1 in sign-off's routing check; 0 judged deck markers,12269,77086
+route_v17,5113bb1 (runs/route_v17.rst),"make signoff in a worktree of 5113bb1 from an empty build folder: synthesis to global and detailed route (1 router marker left after the last pass, an M4 line end at the notch; 103.6 min, 39.9 GB); threshold-swap ECO (42 cells)",+3.5 (func SS; own extraction after the threshold swaps),0,-7.8 (FF; own extraction; 2 endpoints),0,1 router marker,,77419
+eco_v17,5113bb1 (runs/route_v17.rst),"repair ECO: 8 design rule cells, 9 delay cells, 34 nets changed, a guard at the notch marker, DRT-1231 retries at two pins, router passes 118 then 104 markers (92.7 min); finish",+3.5 (func SS; own extraction before the ECO),0,-7.8 (FF; own extraction before the ECO),0 (incremental),104 in the router's report,,77436
+signoff_v21,5113bb1 (runs/route_v17.rst),"sign-off recorded (SIGNOFF FAIL: 25 pass; slack -0.2 ps at SS on one port path through two hold cells; electrical 1 pin 322.5 ps at SS against 320; routing 1 marker at the notch on M4; rtl passes); final-checks pass",-0.2 (func SS; +92.9 TT; +130.9 FF),-0.2,+5.0 (FF); SS +10.5; TT +8.6,0,1 in sign-off's routing check; 0 judged deck markers,12251,77436

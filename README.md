@@ -9,7 +9,7 @@ reads, are aligned by a 64-byte rotator and written to the host port one line a
 cycle. The block is one flat level, `larimar_umh`, in ASAP7 at 1.06 GHz with 22
 SRAM macros, and is built so that the metal-only revision B1 can follow A0.
 
-<img src="runs/route_v16.png" width="420" alt="Layout of route_v16: the L with the notch at the north-east corner, the prefix and header macros in the north leg, the key and staging macros in the south-east, and the port edges">
+<img src="runs/route_v17.png" width="420" alt="Layout of route_v17: the L with the notch at the north-east corner, the prefix and header macros in the north leg, the key and staging macros in the south-east, and the port edges">
 
 The specification is doc/plan.rst (units, pipeline, memories, clocking,
 floorplan and flow) together with doc/interface.rst (ports, registers and every
@@ -22,13 +22,11 @@ layouts got here.
 
 The A0 column is route_v17, the layout of the RTL of `5113bb1`, built by
 `make signoff` in a worktree of `5113bb1` from an empty build folder
-(runs/route_v17.rst). Its repair ECO, finish and sign-off were still running
-when this README was written, so the column gives the figures of the stages
-that had finished and says where a figure is not yet known. The last layout
-that went through sign-off is route_v16, of `1e7552e` (runs/route_v16.rst,
-runs/signoff_v20.txt, `SIGNOFF FAIL` on the rtl check and one notch marker).
-The macros have typical views only, so timing, power and IR figures are
-estimates. B1 has not been laid out, so its column gives only figures of the
+(runs/route_v17.rst). Its sign-off, `signoff run signoff/larimar_umh.toml
+--record`, is in runs/signoff_v21.txt and runs/signoff.csv: `SIGNOFF FAIL`,
+25 checks pass, and slack, electrical and routing fail by one point each.
+A0 is not signed off. The macros have typical views only, so timing, power
+and IR figures are estimates. B1 has not been laid out, so its column gives only figures of the
 patched RTL and of its connections on A0's placement.
 
 The RTL on main is newer than route_v17: `1129fab` makes A0 keep the nets
@@ -38,33 +36,48 @@ from main before B1's ECO can run.
 
 | Target | Goal | A0, route_v17 (`5113bb1`) | B1 |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, OCV, 30 ps uncertainty | 0 | +3.5 ps at SS on the flow's own extraction after the threshold swaps; sign-off not yet run | not built |
-| Hold in `func` at SS and FF, 8 ps uncertainty | 0 | repair ECO running (9 delay cells) | not built |
-| Port budgets: matching engine, network, host and events | 375, 470, 515 ps | sign-off not yet run | not built |
-| Port registers from the mean clock arrival | within 47.15 ps | worst 34.5 ps (flow's own figure at SS) | not built |
-| Clock slew at the registers | at most 60 ps | sign-off not yet run | not built |
-| Slew and capacitance | Liberty limits | 0 pins over at SS and FF on the flow's own extraction | not built |
-| Utilization at the start of placement, spares included | 49.5% to 50.5% | final checks not yet run | not built |
+| Setup in `func` at SS, OCV, 30 ps uncertainty | 0 | -0.2 ps at SS on one port path (fails); +92.9 at TT, +130.9 at FF; `shift` +841.2 ps | not built |
+| Hold in `func` at SS and FF, 8 ps uncertainty | 0 | +10.5 ps at SS, +5.0 ps at FF (+8.6 at TT) | not built |
+| Port budgets: matching engine, network, host and events | 375, 470, 515 ps | in sign-off's slack check; its one miss is a network input | not built |
+| Port registers from the mean clock arrival | within 47.15 ps | worst 34.5 ps (flow's own figure at SS); sign-off's clocks check passes | not built |
+| Clock slew at the registers | at most 60 ps | met (sign-off's clocks check passes) | not built |
+| Slew and capacitance | Liberty limits | one pin 322.5 ps at SS against 320 (fails); capacitance met | not built |
+| Utilization at the start of placement, spares included | 49.5% to 50.5% | 49.92% | not built |
 | Die area (bounding box of the L) | 104,400 to 106,700 um2 | 104,434 um2, 342.90 x 304.56 um | not built |
-| SLVT share of cells | at most 28% | 3.07% after the threshold swaps | not built |
-| Static IR drop per rail at TT | at most 2% | sign-off not yet run | not built |
-| Spare cells | 2% to 3% of cell area, every kind within 25 um | 2.85% placed | 2.81% free, worst 24.4 um, on a placement of `1129fab`, connected only |
+| SLVT share of cells | at most 28% | 3.1% of 77,436 cells | not built |
+| Static IR drop per rail at TT | at most 2% | 1.407% | not built |
+| Spare cells | 2% to 3% of cell area, every kind within 25 um | 2.54% free, worst 18.0 um | 2.81% free, worst 24.4 um, on a placement of `1129fab`, connected only |
 | Spare cells of each B1 change, flops included | at most 30 | does not apply | 22 and 11 connected on a placement of `1129fab`, not routed |
-| Scan chains that shift | 17 of 17 | final checks not yet run | not built |
-| Control outputs after reset | never unknown | final checks not yet run | not built |
-| Routing, DRC, LVS, equivalence | clean | routing stage: 1 marker at the notch (M4); sign-off not yet run | equiv of the connected netlist to B1's synthesis passes (`1129fab`) |
+| Scan chains that shift | 17 of 17 | 17 of 17 | not built |
+| Control outputs after reset | never unknown | known on the RTL and `final.v` | not built |
+| Routing, DRC, LVS, equivalence | clean | DRC, LVS, equiv and rtl pass; routing 1 marker (M4 spacing at the notch, fails) | equiv of the connected netlist to B1's synthesis passes (`1129fab`) |
 | GDS XOR of A0 and B1 through the contact layer | empty | does not apply | not built |
 | Search result after acceptance | at most 72 cycles | 70 | 70 on the patched RTL |
 | Response flit to host port, unstalled | at most 8 cycles | 7 | 7 on the patched RTL |
 | Ingress flits, host lines per 1,000 cycles | at least 980 each | 999, 991 | 999, 991 on the patched RTL |
 | Coverage of lines and branches | at least 90% each | 99.588%, 99.5% | not run |
-| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 19 of 20 (`5113bb1`; the control survivor is caught by `4fd7ac8`) | not run |
+| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 19 of 20 (on `9bbe16e`: 29 of 30, 20 of 20) | not run |
 | Logic cells at synthesis, buffers and ties aside | about 50,000 | 58,262 (`CONTEXTS` = 6) | not built |
-| Power on the sustained workload at TT | | sign-off not yet run | not built |
+| Power on the sustained workload at TT | | 198.1 mW | not built |
 
 ## Status
 
-A0 is not signed off. What changed since route_v16:
+A0 is not signed off. route_v17's sign-off (runs/signoff_v21.txt) fails on:
+
+- slack: setup -0.2 ps at SS on one of 32,567 endpoints, from the input
+  `net_response_data[146]` through two hold cells of the routing stage to
+  a staging register (runs/route_v17_paths.txt). The flow's own extraction
+  gave +3.5 ps.
+- electrical: `_77688_/B` at 322.5 ps of slew at SS, against 320 ps. The
+  repair ECO, with a 3% margin on its own extraction, saw no pin over.
+- routing: one metal spacing marker between an M4 wire of
+  `match_message_header_9_port` and the notch's obstruction (marker box
+  x = 222.851 to 222.912 um). The routing stage left it beside the port's
+  pin on the notch's west edge; the repair ECO's guard moved it 2.3 um
+  along the edge.
+
+Everything else passes, the rtl check among it. `make final-checks`
+passes. What changed since route_v16:
 
 - The rtl check. route_v16's two sign-off runs failed it with 3 outputs and
   1,836 registers reported different. Judged alone on synthesis netlists
@@ -90,8 +103,10 @@ A0 is not signed off. What changed since route_v16:
 
 Open:
 
-- route_v17's repair ECO, finish, sign-off and final checks (running), and
-  the notch marker, which the routing stage left again, now on M4.
+- route_v17's three misses: setup -0.2 ps, one slew 2.5 ps over, and the
+  notch marker, which came back on M4 next to a port pin on the notch's
+  edge. The repair ECO's router also ended with 104 markers of its own
+  (shorts on M4 among them) that sign-off's routing check did not report.
 - A0's layout of main's RTL (`1129fab`), then B1's ECO, sign-off and GDS
   XOR, and the hand-off views.
 - B1's commit path through the exemption has not been timed.
@@ -100,7 +115,8 @@ Open:
 - The mutant `u_search.reference_quarter[1]` stuck at 0 survives the
   mutant check. Only the long `wrap` run catches it.
 - The repair ECO's detailed route stops on DRT-1231 at a pin that no edit
-  touched and retries; on route_v17 it stopped twice.
+  touched and retries; on route_v17 it stopped twice, and the stage took
+  95.5 minutes.
 
 ## RTL changes since freeze
 
@@ -120,7 +136,7 @@ coverage and mutant results on the RTL after the change.
 | Staging reads keep registered live and ending flags, each context a third line, and the bypass selects last | `bb9b09a` | worst setup path of route_v14, +1.5 ps through about 25 cells | as the row above |
 | Read numbers held until their read's last flit, the timeout counted only from reads that the network has taken, and a flit taken on the timeout's edge counted before it (review R2, M5, M6) | `1e7552e` | testbench run `read_races`, whose three phases fail on the RTL before it | 12 of 12 runs; 999 / 991 / 70 / 7; 99.587%, 99.5%; 29 of 30, 20 of 20 (CI's checks in a clean clone of `979b299`) |
 | The mask of reads waiting for the network formed from the context numbers in the pending and request registers, in place of two one-hot registers | `7d68679` | sign-off's rtl check of route_v16 (runs/rtl_check_trials.rst) | 12 of 12 runs; the rtl check passes on its synthesis |
-| The picked read's size registered beside the pick (review E4) | `5113bb1` | B1's exemption behind a multiplexer that left it no time | 12 of 12 runs; 999 / 991 / 70 / 7; 99.588%, 99.5%; 29 of 30, 19 of 20 (CI's checks in a clean clone of `d65aa9e`) |
+| The picked read's size registered beside the pick (review E4) | `5113bb1` | B1's exemption behind a multiplexer that left it no time | 12 of 12 runs; 999 / 991 / 70 / 7; 99.588%, 99.5%; 29 of 30, 19 of 20 (CI's checks in a clean clone of `d65aa9e`; 20 of 20 with the testbench of `9bbe16e`) |
 | Nets that B1 taps kept by name: `reads_open_zero`, `lines_after`, `config_write`, the ID and STATUS decodes, the reply value, each unit's reset (review E6) | `1129fab` | B1's edit list found no `reads_open == 0` net on `5113bb1` | 12 of 12 runs; B1's equiv on the connected netlist passes |
 
 The bench figures are ingress flits and host lines per 1,000 cycles, and the
