@@ -1361,7 +1361,7 @@ was placed before it.
 ``flow/eco_vt.tcl`` (``make eco-vt``) is the threshold-swap ECO. It reads
 ``7_route.odb``, extracts the routed wires with the platform's rules and
 swaps cells between the L, R and SL flavours, which share footprint and
-pins, so that no wire changes. Setup paths under +3 ps at SS get their cells
+pins, so that no wire changes. Setup paths under +8 ps at SS get their cells
 one step faster, from the endpoint back, where every path through the cell
 keeps 5 ps of hold at FF. Hold paths under +5 ps at FF get theirs one step
 slower where every path through the cell keeps 10 ps of setup at SS. Port
@@ -1385,7 +1385,7 @@ sign-off judges the clock slew at the registers at TT, and reads that SPEF
 into all three corners of the untouched ``8_vt.odb``. A clock pin over
 57 ps at TT (the 60 ps limit less 3 ps for sign-off's own extraction) gets
 its driver taken to SLVT, and then upsized if it is still over.
-``repair_design`` then runs with 3% margins on slew and capacitance at all
+``repair_design`` then runs with 5% margins on slew and capacitance at all
 three corners. The nets of the routing stage's markers are routed again
 from their pins. When no cell is added or resized, no endpoint is under
 5 ps of hold at FF or SS and no marker is left, the stage writes the layout

@@ -176,13 +176,14 @@ foreach pin_name $slow_clock {
 }
 
 # Repair slew and capacitance at every corner on the extracted wires
-# A margin of 3% leaves room for sign-off's own extraction.
+# A margin of 5% leaves room for sign-off's own extraction: with 3%, one pin
+# of route_v17 that this stage kept under 320 ps read 322.5 ps in sign-off.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
 }
 set_repair_cells
-repair_design -slew_margin 3 -cap_margin 3
+repair_design -slew_margin 5 -cap_margin 5
 set rule_added {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

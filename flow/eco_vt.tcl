@@ -27,13 +27,15 @@ set_propagated_clock [all_clocks]
 read_routed_parasitics before
 
 # Margins, in ps
-# Setup is repaired up to +3 ps at SS. A swap towards a faster flavour is
+# Setup is repaired up to +8 ps at SS: on route_v17 this stage's extraction
+# gave +3.5 ps after the swaps and sign-off -0.2 ps on a port path that ends
+# in two hold cells and a long wire. A swap towards a faster flavour is
 # kept only where every path through the cell still holds 5 ps at FF, and a
 # swap towards a slower one only where every path through it still has
 # 10 ps of setup at SS. Hold is repaired up to +5 ps at FF, which leaves
 # room for the typical corner, not timed here (sign-off's TT hold was
 # within 10 ps of FF's on runs/route_v11.rst).
-set setup_target 3.0
+set setup_target 8.0
 set hold_keep 5.0
 set hold_target 5.0
 set setup_keep 10.0
