@@ -105,7 +105,10 @@ Open:
 
 - route_v17's three misses: setup -0.2 ps, one slew 2.5 ps over, and the
   notch marker, which came back on M4 next to a port pin on the notch's
-  edge. The repair ECO's router also ended with 104 markers of its own
+  edge. `a77abde` raises the threshold-swap ECO's setup target to +8 ps and
+  the repair ECO's design rule margins to 5% for the first two; it has not
+  been run on a layout. The notch marker has no fix yet: the guards of the
+  repair ECO only move it along the edge. The repair ECO's router also ended with 104 markers of its own
   (shorts on M4 among them) that sign-off's routing check did not report.
 - A0's layout of main's RTL (`1129fab`), then B1's ECO, sign-off and GDS
   XOR, and the hand-off views.
