@@ -258,6 +258,137 @@ if {$crowded} {
 }
 puts "PDN moved $moved_ports ports off the grid's shapes, none left within $pin_clearance um"
 
+# Fence lines inside the notch's inner edges
+# Every layer's obstruction over the notch is wider than 0.025 um, so a wire
+# must keep the wide-metal spacing (0.072 um on M4) from it. The router
+# breaks that rule at a few line ends beside the notch in every pass, and
+# no repair stage mended it (route_v16 and route_v17: one M4 marker each,
+# a via's landing 0.061 um from the notch next to a wire that ran 100 um
+# along the edge). A fence line of the layer's minimum width, fence_gap um
+# inside each inner edge, is narrow, so wires only keep the minimum spacing
+# from it, and no wire can reach the gap behind it: no shape of a signal
+# comes nearer the notch than fence_gap plus the minimum spacing. A fence
+# is drawn on each signal layer that carries no port on its edge (M2, M3,
+# M5 and M7 on the east-facing edge, M2, M3, M4 and M6 on the north-facing
+# one), so the ports are reached as before. The fence is cut fence_clearance
+# um around the grid's shapes and ports on its layer.
+set fence_gap 0.1
+set fence_clearance 0.1
+set fence_shortest 0.2
+set die [$block getDieArea]
+set notch_box ""
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set notch_box [list [$box xMin] [$box yMin]]
+    }
+}
+if {$notch_box eq ""} {
+    fail "no obstruction reaches the die's northeast corner"
+}
+lassign $notch_box fence_notch_x fence_notch_y
+set gap_dbu [expr {round($fence_gap * $dbu)}]
+set fence_clearance_dbu [expr {round($fence_clearance * $dbu)}]
+set shortest_dbu [expr {round($fence_shortest * $dbu)}]
+set port_boxes [dict create]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict lappend port_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+proc fence {layer_name box axis} {
+    global block fence_clearance_dbu shortest_dbu grid_shapes port_boxes
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    # Intervals along the fence's length that are free of other shapes
+    if {$axis eq "y"} {
+        set free [list [list [lindex $box 1] [lindex $box 3]]]
+    } else {
+        set free [list [list [lindex $box 0] [lindex $box 2]]]
+    }
+    set others {}
+    foreach kind [list $grid_shapes $port_boxes] {
+        if {[dict exists $kind $layer_name]} {
+            set others [concat $others [dict get $kind $layer_name]]
+        }
+    }
+    set cuts 0
+    foreach other $others {
+        if {![overlaps $box $other $fence_clearance_dbu]} {
+            continue
+        }
+        incr cuts
+        if {$axis eq "y"} {
+            set lo [expr {[lindex $other 1] - $fence_clearance_dbu}]
+            set hi [expr {[lindex $other 3] + $fence_clearance_dbu}]
+        } else {
+            set lo [expr {[lindex $other 0] - $fence_clearance_dbu}]
+            set hi [expr {[lindex $other 2] + $fence_clearance_dbu}]
+        }
+        set next {}
+        foreach piece $free {
+            lassign $piece a b
+            if {$hi <= $a || $lo >= $b} {
+                lappend next $piece
+                continue
+            }
+            if {$lo > $a} {
+                lappend next [list $a $lo]
+            }
+            if {$hi < $b} {
+                lappend next [list $hi $b]
+            }
+        }
+        set free $next
+    }
+    set drawn 0
+    set length 0
+    foreach piece $free {
+        lassign $piece a b
+        if {$b - $a < $shortest_dbu} {
+            continue
+        }
+        if {$axis eq "y"} {
+            odb::dbObstruction_create $block $layer [lindex $box 0] $a [lindex $box 2] $b
+        } else {
+            odb::dbObstruction_create $block $layer $a [lindex $box 1] $b [lindex $box 3]
+        }
+        incr drawn
+        incr length [expr {$b - $a}]
+    }
+    return [list $drawn $length $cuts]
+}
+foreach {edge layers} {east {M2 M3 M5 M7} north {M2 M3 M4 M6}} {
+    foreach layer_name $layers {
+        set width [[[ord::get_db_tech] findLayer $layer_name] getWidth]
+        if {$edge eq "east"} {
+            set x1 [expr {$fence_notch_x - $gap_dbu}]
+            set box [list [expr {$x1 - $width}] [expr {$fence_notch_y - $gap_dbu - $width}] $x1 [$die yMax]]
+            set axis y
+        } else {
+            set y1 [expr {$fence_notch_y - $gap_dbu}]
+            set box [list [expr {$fence_notch_x - $gap_dbu - $width}] [expr {$y1 - $width}] [$die xMax] $y1]
+            set axis x
+        }
+        foreach inst [$block getInsts] {
+            if {![$inst isPlaced]} {
+                continue
+            }
+            set ibox [$inst getBBox]
+            if {[overlaps $box [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]] 0]} {
+                fail "the fence on $layer_name along the notch's $edge-facing edge crosses [$inst getName]"
+            }
+        }
+        lassign [fence $layer_name $box $axis] drawn length cuts
+        if {!$drawn} {
+            fail "no fence line on $layer_name along the notch's $edge-facing edge"
+        }
+        puts [format "PDN fence on %s along the notch's %s-facing edge: %d lines, %.3f um, %d cuts" \
+            $layer_name $edge $drawn [expr {$length / double($dbu)}] $cuts]
+    }
+}
+
 # Check that every supply pin is connected and every net reaches its pins
 set loose 0
 foreach inst [$block getInsts] {
