@@ -1164,6 +1164,23 @@ supply shape along its edge, one track at a time, to the nearest track that
 keeps 0.15 um from the grid and one track pitch from the other ports on its
 layer, and fails if any port is still within 0.15 um.
 
+Every layer's obstruction over the notch is wider than 0.025 um, so a wire
+must keep the wide-metal spacing (0.072 um on M4) from it. The router broke
+that rule at one line end beside the notch in route_v16 and route_v17 (a
+via's M4 landing 0.061 um from the notch, at the end of an M5 wire that ran
+100 um along the east-facing edge), and no repair stage mended it. The
+stage therefore draws a fence line of the layer's minimum width 0.1 um
+inside each inner edge of the notch, on each signal layer that has no port
+on that edge: M2, M3, M5 and M7 along the east-facing edge and M2, M3, M4
+and M6 along the north-facing one. A narrow shape needs only the minimum
+spacing, and no wire can pass into the gap behind the fence, so no signal
+shape comes within 0.1 um plus the minimum spacing of the notch, while the
+ports are reached on their own layers as before. A fence is cut 0.1 um
+around the grid's shapes and ports on its layer, and the stage fails when a
+fence crosses a placed cell or macro or when a layer gets no fence. At
+``83275ed`` the stage draws eight lines, 121.9 um along the east-facing edge
+and 120.1 um along the north-facing one, with no cut.
+
 The core straps cover 4.4% of M5, 10.7% of M6 and 5.0% of M7 by width. The
 stage fails when a supply pin has no net, when the gap is too narrow for its
 pair or when ``check_power_grid`` finds an unconnected shape. `IR drop`_
