@@ -1421,7 +1421,41 @@ gives the cells added, the endpoints left, the nets changed, the clock nets
 that keep the tree's rule, the overflow lines of the incremental global
 route and the router's violations.
 
-``flow/finish.tcl`` reads ``8_repair.odb``, checks that no site was left
+The repair ECO's clock pin search lists no pin in this OpenSTA:
+``report_check_types -max_slew`` does not report a limit set by
+``set_max_transition -clock_path``, and the stage counted no clock pin over
+57 ps on route_v16, route_v17 and route_v18, while sign-off read 83.4 ps on
+ten pins of route_v18 (runs/route_v18.rst). The fix ECO (``make eco-fix``)
+therefore judges the register clock pins by their slew property in a
+session of its own, ``flow/eco_fix_clock.tcl``, which loads the typical
+views alone, because the property is the worst over the loaded corners.
+``flow/eco_fix_extract.tcl`` extracts ``8_repair.odb`` for it, as the repair
+ECO does. ``flow/eco_fix.tcl`` then mends two faults on the routed layout:
+
+* A leaf clock net with a register clock pin over 57 ps at TT has its loads
+  split in two clusters (seeded by the two loads farthest apart, five
+  rounds). Clusters more than 20 um apart get a copy of the driver on the
+  same input net for the smaller one, each driver placed at its cluster's
+  centre; closer clusters only get the driver moved to the centre of all
+  its loads.
+* A cell that switches (spares, taps, fillers and decap left out) whose
+  centre lies more than 8 um from every via between one of its rails and
+  the straps moves to the nearest row, up to 12 rows up or down, where both
+  rails have such a via within 8 um. The M5 straps stop short of the rails
+  at the top and bottom of the key store's macro grid, so those two rails
+  are fed from one end over about 40 um.
+
+The moved and new cells are legalized with every other cell locked, the
+rows are filled again, and their nets are routed again as in the repair
+ECO, with the same DRT-1231 retries. Before the detailed route the stage
+prints the slew of the pins that were over and the worst setup and hold on
+an estimate from the global routes, which replaces every net's extraction
+and so shows only the direction of the change. ``reports/eco_fix_summary.txt``
+gives the figures. The grid's gap at the key store is left in
+``flow/pdn.tcl`` for now; mending it there changes every stage from the
+power grid on.
+
+``flow/finish.tcl`` reads ``8_fix.odb``, checks that no site was left
 empty, connects the supplies, writes ``final.odb``, ``final.def`` and
 ``final.v`` (without fill, decap and tap cells), and streams ``final.gds``
 with KLayout from the platform's cell GDS files and layer map. The KLayout
@@ -1454,6 +1488,12 @@ decks.
      - ``flow/eco_extract.tcl``, ``flow/eco_repair.tcl``
      - ``8_repair.odb``, ``reports/eco_repair.spef``,
        ``reports/eco_repair_summary.txt``, ``reports/eco_repair_drc.rpt``
+   * - ``eco-fix``
+     - ``flow/eco_fix_extract.tcl``, ``flow/eco_fix_clock.tcl``,
+       ``flow/eco_fix.tcl``
+     - ``8_fix.odb``, ``reports/eco_fix.spef``,
+       ``reports/eco_fix_clock_pins.txt``, ``reports/eco_fix_summary.txt``,
+       ``reports/eco_fix_drc.rpt``
    * - ``finish``
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
@@ -1524,7 +1564,7 @@ nothing that is still valid.
      - 8
    * - ``route``
      - 14
-   * - ``eco-vt``, ``eco-repair``
+   * - ``eco-vt``, ``eco-repair``, ``eco-fix``
      - 12
 
 ``scripts/compare_builds.py`` compares ``1_synth.v``, ``2_scan.v``,

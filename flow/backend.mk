@@ -68,10 +68,23 @@ $(BUILD_DIR)/8_repair.odb: $(BUILD_DIR)/8_repair.inputs $(BUILD_DIR)/8_vt.odb | 
 	$(call openroad,$(ECO_THREADS)) -log $(BUILD_DIR)/logs/8_extract.log flow/eco_extract.tcl
 	$(call openroad,$(ECO_THREADS)) -log $(BUILD_DIR)/logs/8_repair.log flow/eco_repair.tcl
 
+# Fix ECO on the repaired layout (flow/eco_fix.tcl)
+# Register clock pins over the slew target at TT, found in a session with
+# the typical views alone, get their leaf net split or its driver moved;
+# cells far from every via on their rails move to a fed row.
+.PHONY: eco-fix
+eco-fix: $(BUILD_DIR)/8_fix.odb
+$(BUILD_DIR)/8_fix.inputs: flow/eco_fix_extract.tcl flow/eco_fix_clock.tcl flow/eco_fix.tcl flow/eco_procs.tcl flow/corners.tcl $(FUNC_SDC) $(PORTS_SDC) FORCE
+	$(call record_inputs,$(ECO_THREADS))
+$(BUILD_DIR)/8_fix.odb: $(BUILD_DIR)/8_fix.inputs $(BUILD_DIR)/8_repair.odb | $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
+	$(call openroad,$(ECO_THREADS)) -log $(BUILD_DIR)/logs/8_fix_extract.log flow/eco_fix_extract.tcl
+	$(call openroad,$(ECO_THREADS)) -log $(BUILD_DIR)/logs/8_fix_clock.log flow/eco_fix_clock.tcl
+	$(call openroad,$(ECO_THREADS)) -log $(BUILD_DIR)/logs/8_fix.log flow/eco_fix.tcl
+
 finish: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.inputs: flow/finish.tcl flow/corners.tcl FORCE
 	$(call record_inputs,$(FINISH_THREADS))
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/8_repair.odb
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/8_fix.odb
 	$(call openroad,$(FINISH_THREADS)) -log $(BUILD_DIR)/logs/8_finish.log flow/finish.tcl
 
 # Clock insertion and skew of the final layout, one corner a session

@@ -1,7 +1,7 @@
 # Larimar-UMH finishing
 source flow/corners.tcl
 
-read_db $build/8_repair.odb
+read_db $build/8_fix.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
