@@ -75,3 +75,6 @@ signoff_v20,5434af5 (runs/route_v16.rst),"sign-off recorded (SIGNOFF FAIL: 23 pa
 route_v17,5113bb1 (runs/route_v17.rst),"make signoff in a worktree of 5113bb1 from an empty build folder: synthesis to global and detailed route (1 router marker left after the last pass, an M4 line end at the notch; 103.6 min, 39.9 GB); threshold-swap ECO (42 cells)",+3.5 (func SS; own extraction after the threshold swaps),0,-7.8 (FF; own extraction; 2 endpoints),0,1 router marker,,77419
 eco_v17,5113bb1 (runs/route_v17.rst),"repair ECO: 8 design rule cells, 9 delay cells, 34 nets changed, a guard at the notch marker, DRT-1231 retries at two pins, router passes 118 then 104 markers (92.7 min); finish",+3.5 (func SS; own extraction before the ECO),0,-7.8 (FF; own extraction before the ECO),0 (incremental),104 in the router's report,,77436
 signoff_v21,5113bb1 (runs/route_v17.rst),"sign-off recorded (SIGNOFF FAIL: 25 pass; slack -0.2 ps at SS on one port path through two hold cells; electrical 1 pin 322.5 ps at SS against 320; routing 1 marker at the notch on M4; rtl passes); final-checks pass",-0.2 (func SS; +92.9 TT; +130.9 FF),-0.2,+5.0 (FF); SS +10.5; TT +8.6,0,1 in sign-off's routing check; 0 judged deck markers,12251,77436
+route_v18,83275ed (runs/route_v18.rst),"make signoff in a worktree of 83275ed from the power grid stage on (synthesis, scan and floorplan of the same inputs kept): placement, tree, global and detailed route (0 router markers after pass 6; 83.3 min, 40.6 GB); threshold-swap ECO (73 cells)",+5.3 (func SS; own extraction after the threshold swaps),0,-5.6 (FF; own extraction; 4 endpoints),0,0 router markers,,77151
+eco_v18,83275ed (runs/route_v18.rst),"repair ECO: 12 design rule cells, 23 delay cells, 66 nets changed, one DRT-1231 retry, router passes 556 then 216 markers (69.0 min); finish",+5.2 (func SS; own extraction before the ECO),0,+4.9 (FF; own extraction before the ECO),0 (incremental),216 in the router's report,,77186
+signoff_v22,83275ed (runs/route_v18.rst),"sign-off recorded (SIGNOFF FAIL: 26 pass; ir 2.0186% at clkdelay_717 on a rail fed from one end; clocks 10 register clock pins over 60 ps at TT, worst 83.4 ps, on one leaf net); final-checks pass",+5.2 (func SS),0,+2.2 (worst of the three corners),0,0 in sign-off's routing check,12250,77186
