@@ -137,13 +137,89 @@ legalization, 11 long-wire buffers on the stretch x = 260 to 281 um still
 lie more than 8 um from a via; sign-off's first run read 0.25 mV of drop
 there. 23 cells and 47 nets changed.
 
+The detailed route of the fix ECO ran on the 47 nets without a DRT-1231
+stop and ended with no marker (52.9 min, 53.7 min for the stage, 77,187
+cells). Before it, on the global routes' estimate, which replaces every
+net's extraction, the ten pins read 22.1 ps at the worst corner, setup
++84.4 ps at SS and hold -30.5 ps at FF; only sign-off on the extracted
+layout judges them (``reports/eco_fix_summary.txt``).
+
+Sign-off
+--------
+
+``make signoff`` in the worktree, checked out at ``b01b34e``, whose flow
+files have the same content as those the stages ran with, so that only
+finishing and sign-off ran again (runs/signoff_v23.txt, figures in
+runs/signoff.csv), gives ``SIGNOFF PASS``: 28 checks pass, and frozen,
+antenna, rebuilt, levels, faults and record do not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off (signoff_v22)
+     - After the fix ECO (signoff_v23)
+   * - Setup in ``func`` at SS, TT, FF
+     - +5.2 ps at SS
+     - +5.2, +145.7, +203.2 ps
+   * - Hold in ``func`` at SS, TT, FF
+     - +2.2 ps worst
+     - +5.6, +8.2, +2.7 ps
+   * - ``shift`` setup at SS
+     - passes
+     - +819.6 ps
+   * - Register clock slew at TT, at most 60 ps
+     - 83.4 ps, 10 pins over
+     - 41.0 ps (``context_read_data[30]``), none over
+   * - Port registers from the mean at SS, within 47.15 ps
+     - passes
+     - 35.3 ps (``u_ingress.in_data[55]``)
+   * - Static IR drop at TT, at most 2%
+     - VDD 2.0186%
+     - VDD 1.342%, VSS 1.408%, both at the staging macro of lane 7
+   * - Worst slew and capacitance against Liberty
+     - none over
+     - 307.3 ps of 320 at SS, 21.7 fF of 23.04
+   * - Power at TT on the workload run
+     - 199.3 mW
+     - 199.3 mW
+   * - Routing, DRC, LVS
+     - clean
+     - clean (0 router violations, 0 shorts, 0 opens)
+   * - rtl, equiv, gatesim
+     - pass
+     - pass (6 of 6 in 1,696 s; 24 gate runs)
+   * - Mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20 (survivor ``u_search.reference_quarter[1]``
+       stuck at 0)
+   * - Coverage of lines and branches
+     - 99.588%, 99.5%
+     - 99.588%, 99.5%
+
+The worst setup path at SS runs from ``u_merge.context_lines[2][0]`` to
+``completion_data[14]``, and the worst hold at FF from the input
+``match_receive_request[101]`` to ``match_buffer_address[5]``. Timing,
+power and IR are estimates, because the SRAM views are typical only.
+
+``make final-checks`` after it passes: the floorplan rules (49.92% of the L
+core at the start of placement, spares 2.53% free with a worst reach of
+18.2 um, SLVT 2.8% of 77,187 cells), 17 of 17 scan chains shift, and the
+four-state reset simulation passes on the RTL and ``final.v``. ``clk``
+insertion at SS is 483.4 to 560.7 ps (mean 516.4, skew 77.2 ps), and the
+macros are clocked 75.4 ps ahead of the mean register.
+
+.. image:: route_v18.png
+
+.. image:: route_v18_density.png
+
 Not done
 --------
 
-- The fix ECO's detailed route, finishing and the second sign-off had not
-  ended when this record was first written; the figures above are from the
-  stage's log before its detailed route. On the global routes' estimate,
-  which replaces every net's extraction, the ten pins read 22.1 ps at the
-  worst corner, setup +84.4 ps at SS and hold -30.5 ps at FF; only sign-off
-  on the extracted layout judges them.
-- B1 has not been built on route_v18.
+- The grid's gap at the key store's macro grid stays in ``flow/pdn.tcl``;
+  the fix ECO moves the switching cells off it, and 11 long-wire buffers
+  remain more than 8 um from a via there.
+- The repair ECO's clock pin search still lists nothing; the fix ECO's
+  search stands in for it.
+- The repair ECO's router reported 216 markers that the router's own check
+  on the written database and sign-off's routing check did not find.

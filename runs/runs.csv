@@ -78,3 +78,5 @@ signoff_v21,5113bb1 (runs/route_v17.rst),"sign-off recorded (SIGNOFF FAIL: 25 pa
 route_v18,83275ed (runs/route_v18.rst),"make signoff in a worktree of 83275ed from the power grid stage on (synthesis, scan and floorplan of the same inputs kept): placement, tree, global and detailed route (0 router markers after pass 6; 83.3 min, 40.6 GB); threshold-swap ECO (73 cells)",+5.3 (func SS; own extraction after the threshold swaps),0,-5.6 (FF; own extraction; 4 endpoints),0,0 router markers,,77151
 eco_v18,83275ed (runs/route_v18.rst),"repair ECO: 12 design rule cells, 23 delay cells, 66 nets changed, one DRT-1231 retry, router passes 556 then 216 markers (69.0 min); finish",+5.2 (func SS; own extraction before the ECO),0,+4.9 (FF; own extraction before the ECO),0 (incremental),216 in the router's report,,77186
 signoff_v22,83275ed (runs/route_v18.rst),"sign-off recorded (SIGNOFF FAIL: 26 pass; ir 2.0186% at clkdelay_717 on a rail fed from one end; clocks 10 register clock pins over 60 ps at TT, worst 83.4 ps, on one leaf net); final-checks pass",+5.2 (func SS),0,+2.2 (worst of the three corners),0,0 in sign-off's routing check,12250,77186
+eco_fix_v18,b01b34e (runs/route_v18.rst),"fix ECO: one clock leaf net split with a copy of its driver (10 register clock pins at 83.4 ps at TT), 21 switching cells moved off rails without a near via, 47 nets routed again, 0 router markers (52.9 min); finish",+5.2 (func SS; own extraction before the ECO),0,+4.9 (FF; own extraction before the ECO),0 (incremental),0,,77187
+signoff_v23,b01b34e (runs/route_v18.rst),"sign-off recorded (SIGNOFF PASS: 28 pass; IR VDD 1.342%; register clock slew 41.0 ps at TT; rtl passes); final-checks pass",+5.2 (func SS; +145.7 TT; +203.2 FF),0,+2.7 (FF); SS +5.6; TT +8.2,0,0 in sign-off's routing check; 0 judged deck markers,12250,77187

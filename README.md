@@ -9,7 +9,7 @@ reads, are aligned by a 64-byte rotator and written to the host port one line a
 cycle. The block is one flat level, `larimar_umh`, in ASAP7 at 1.06 GHz with 22
 SRAM macros, and is built so that the metal-only revision B1 can follow A0.
 
-<img src="runs/route_v17.png" width="420" alt="Layout of route_v17: the L with the notch at the north-east corner, the prefix and header macros in the north leg, the key and staging macros in the south-east, and the port edges">
+<img src="runs/route_v18.png" width="420" alt="Layout of route_v18: the L with the notch at the north-east corner, the prefix and header macros in the north leg, the key and staging macros in the south-east, and the port edges">
 
 The specification is doc/plan.rst (units, pipeline, memories, clocking,
 floorplan and flow) together with doc/interface.rst (ports, registers and every
@@ -20,106 +20,88 @@ layouts got here.
 
 ## Targets and results
 
-The A0 column is route_v17, the layout of the RTL of `5113bb1`, built by
-`make signoff` in a worktree of `5113bb1` from an empty build folder
-(runs/route_v17.rst). Its sign-off, `signoff run signoff/larimar_umh.toml
---record`, is in runs/signoff_v21.txt and runs/signoff.csv: `SIGNOFF FAIL`,
-25 checks pass, and slack, electrical and routing fail by one point each.
-A0 is not signed off. The macros have typical views only, so timing, power
-and IR figures are estimates. B1 has not been laid out, so its column gives only figures of the
-patched RTL and of its connections on A0's placement.
+The A0 column is route_v18, the layout of main's RTL (`1129fab`) built by
+`make signoff` in a worktree (runs/route_v18.rst). Its sign-off after the fix
+ECO, `signoff run signoff/larimar_umh.toml --record` at `b01b34e`, is in
+runs/signoff_v23.txt and runs/signoff.csv: `SIGNOFF PASS`, 28 checks pass.
+A0 is signed off. The macros have typical views only, so timing, power and IR
+figures are estimates. B1 has not been routed, so its column gives only
+figures of the patched RTL and of its connections on route_v18.
 
-The RTL on main is newer than route_v17: `1129fab` makes A0 keep the nets
-that B1's edit list taps (design review E6), and `4fd7ac8` adds a testbench
-phase. B1's edit list fits only that RTL, so A0 has to be laid out once more
-from main before B1's ECO can run.
-
-| Target | Goal | A0, route_v17 (`5113bb1`) | B1 |
+| Target | Goal | A0, route_v18 (`b01b34e`) | B1 |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, OCV, 30 ps uncertainty | 0 | -0.2 ps at SS on one port path (fails); +92.9 at TT, +130.9 at FF; `shift` +841.2 ps | not built |
-| Hold in `func` at SS and FF, 8 ps uncertainty | 0 | +10.5 ps at SS, +5.0 ps at FF (+8.6 at TT) | not built |
-| Port budgets: matching engine, network, host and events | 375, 470, 515 ps | in sign-off's slack check; its one miss is a network input | not built |
-| Port registers from the mean clock arrival | within 47.15 ps | worst 34.5 ps (flow's own figure at SS); sign-off's clocks check passes | not built |
-| Clock slew at the registers | at most 60 ps | met (sign-off's clocks check passes) | not built |
-| Slew and capacitance | Liberty limits | one pin 322.5 ps at SS against 320 (fails); capacitance met | not built |
+| Setup in `func` at SS, OCV, 30 ps uncertainty | 0 | +5.2 ps at SS, +145.7 at TT, +203.2 at FF; `shift` +819.6 ps | not built |
+| Hold in `func` at SS and FF, 8 ps uncertainty | 0 | +5.6 ps at SS, +2.7 ps at FF (+8.2 at TT) | not built |
+| Port budgets: matching engine, network, host and events | 375, 470, 515 ps | met (in sign-off's slack check) | not built |
+| Port registers from the mean clock arrival | within 47.15 ps | 35.3 ps at SS | not built |
+| Clock slew at the registers | at most 60 ps | 41.0 ps at TT | not built |
+| Slew and capacitance | Liberty limits | met; worst 307.3 of 320 ps, 21.7 of 23.04 fF | not built |
 | Utilization at the start of placement, spares included | 49.5% to 50.5% | 49.92% | not built |
 | Die area (bounding box of the L) | 104,400 to 106,700 um2 | 104,434 um2, 342.90 x 304.56 um | not built |
-| SLVT share of cells | at most 28% | 3.1% of 77,436 cells | not built |
-| Static IR drop per rail at TT | at most 2% | 1.407% | not built |
-| Spare cells | 2% to 3% of cell area, every kind within 25 um | 2.54% free, worst 18.0 um | 2.81% free, worst 24.4 um, on a placement of `1129fab`, connected only |
-| Spare cells of each B1 change, flops included | at most 30 | does not apply | 22 and 11 connected on a placement of `1129fab`, not routed |
+| SLVT share of cells | at most 28% | 2.8% of 77,187 cells | not built |
+| Static IR drop per rail at TT | at most 2% | VDD 1.342%, VSS 1.408% | not built |
+| Spare cells | 2% to 3% of cell area, every kind within 25 um | 2.53% free, worst 18.2 um | not built |
+| Spare cells of each B1 change, flops included | at most 30 | does not apply | 22 and 11 connected on route_v18, not routed |
 | Scan chains that shift | 17 of 17 | 17 of 17 | not built |
 | Control outputs after reset | never unknown | known on the RTL and `final.v` | not built |
-| Routing, DRC, LVS, equivalence | clean | DRC, LVS, equiv and rtl pass; routing 1 marker (M4 spacing at the notch, fails) | equiv of the connected netlist to B1's synthesis passes (`1129fab`) |
+| Routing, DRC, LVS, equivalence | clean | clean; rtl, equiv and gatesim pass | equiv of the connected netlist on route_v18 to B1's synthesis passes |
 | GDS XOR of A0 and B1 through the contact layer | empty | does not apply | not built |
 | Search result after acceptance | at most 72 cycles | 70 | 70 on the patched RTL |
 | Response flit to host port, unstalled | at most 8 cycles | 7 | 7 on the patched RTL |
 | Ingress flits, host lines per 1,000 cycles | at least 980 each | 999, 991 | 999, 991 on the patched RTL |
 | Coverage of lines and branches | at least 90% each | 99.588%, 99.5% | not run |
-| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 19 of 20 (on `9bbe16e`: 29 of 30, 20 of 20) | not run |
-| Logic cells at synthesis, buffers and ties aside | about 50,000 | 58,262 (`CONTEXTS` = 6) | not built |
-| Power on the sustained workload at TT | | 198.1 mW | not built |
+| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 20 of 20 | not run |
+| Logic cells at synthesis, buffers and ties aside | about 50,000 | 58,155 (`CONTEXTS` = 6) | not built |
+| Power on the sustained workload at TT | | 199.3 mW | not built |
 
 ## Status
 
-A0 is not signed off. route_v17's sign-off (runs/signoff_v21.txt) fails on:
+A0 is signed off: route_v18 gives `SIGNOFF PASS` (runs/signoff_v23.txt).
+What changed since route_v17:
 
-- slack: setup -0.2 ps at SS on one of 32,567 endpoints, from the input
-  `net_response_data[146]` through two hold cells of the routing stage to
-  a staging register (runs/route_v17_paths.txt). The flow's own extraction
-  gave +3.5 ps.
-- electrical: `_77688_/B` at 322.5 ps of slew at SS, against 320 ps. The
-  repair ECO, with a 3% margin on its own extraction, saw no pin over.
-- routing: one metal spacing marker between an M4 wire of
-  `match_message_header_9_port` and the notch's obstruction (marker box
-  x = 222.851 to 222.912 um). The routing stage left it beside the port's
-  pin on the notch's west edge; the repair ECO's guard moved it 2.3 um
-  along the edge.
-
-Everything else passes, the rtl check among it. `make final-checks`
-passes. What changed since route_v16:
-
-- The rtl check. route_v16's two sign-off runs failed it with 3 outputs and
-  1,836 registers reported different. Judged alone on synthesis netlists
-  (runs/rtl_check_trials.rst), the check passes on route_v15's RTL and fails
-  on route_v16's, and it passes once the read engine's mask of reads waiting
-  for the network is formed from the context numbers that the pending and
-  request registers already hold, in place of two unreset one-hot registers
-  (`7d68679`). It passes on the synthesis of `5113bb1` and of `1129fab`, and
-  on B1's patched RTL. Why it failed on the one-hot registers is not known.
-- Design review E4. A0 registers the picked read's size beside the pick
-  (`pick_flits`, `5113bb1`), so B1's exemption taps a register, not the
-  multiplexer that left it no time. B1's commit path has not been timed.
-- Design review E6. B1's edit list found its taps by the kind of gate that
-  synthesis had built; on `5113bb1` it found none of its `reads_open == 0`
-  nets. `1129fab` keeps the tapped nets in A0 by name, the edit list takes
-  22 and 11 spare cells (was 27 and 10), and on a placement of `1129fab`
-  every tap is found, sign-off's equiv check proves the connected netlist
-  equal to B1's synthesis, and the spare checks pass
-  (runs/b1_connect_1129fab.rst).
-- Sign-off's mutant check on `5113bb1` left a control mutant
-  (`net_read_valid` stuck at 0 in `waiting`). Phase 4 of `read_races`
-  (`4fd7ac8`) catches it.
+- The notch marker. route_v16 and route_v17 each kept one metal spacing
+  marker between a wire and the notch's obstruction, which no repair stage
+  mended. The power grid stage now draws fence lines of minimum width 0.1 um
+  inside the notch's inner edges on each signal layer that carries no port
+  there (`83275ed`), and route_v18's router left no marker.
+- The margins of `a77abde`: the threshold-swap ECO's setup target of +8 ps
+  and the repair ECO's 5% design rule margins. Setup at SS is +5.2 ps and no
+  slew or capacitance pin is over its limit.
+- The fix ECO (`b01b34e`). The first sign-off of route_v18 (signoff_v22)
+  failed on IR (VDD 2.0186% at two clock delay cells on a rail that the
+  grid feeds from one end, beside the key store's macro grid) and on ten
+  register clock pins at 83.4 ps of slew at TT (one leaf net with two
+  clusters of loads 85 um apart). The repair ECO's clock pin search had
+  listed none of them: `report_check_types` does not report a
+  `set_max_transition -clock_path` limit in this OpenSTA. A new stage
+  between the repair ECO and finishing judges the register clock pins by
+  their slew in a session with the typical views alone, splits such a leaf
+  net with a copy of its driver, and moves switching cells that lie more
+  than 8 um from every via on a rail to a fed row. After it, the clock slew
+  is 41.0 ps and the drop 1.342%.
 
 Open:
 
-- route_v17's three misses: setup -0.2 ps, one slew 2.5 ps over, and the
-  notch marker, which came back on M4 next to a port pin on the notch's
-  edge. `a77abde` raises the threshold-swap ECO's setup target to +8 ps and
-  the repair ECO's design rule margins to 5% for the first two; it has not
-  been run on a layout. The notch marker has no fix yet: the guards of the
-  repair ECO only move it along the edge. The repair ECO's router also ended with 104 markers of its own
-  (shorts on M4 among them) that sign-off's routing check did not report.
-- A0's layout of main's RTL (`1129fab`), then B1's ECO, sign-off and GDS
-  XOR, and the hand-off views.
-- B1's commit path through the exemption has not been timed.
+- B1 on route_v18: its spares are connected and sign-off's equiv check
+  proves the connected netlist equal to B1's synthesis, but its ECO route,
+  sign-off, GDS XOR and commit-path timing have not been run.
+- The hand-off views (`make handoff`) and doc/integration.rst still give
+  route_v14's figures.
+- The grid's gap at the key store's macro grid is still in `flow/pdn.tcl`;
+  the fix ECO moves the switching cells off it, and 11 long-wire buffers
+  still lie more than 8 um from a via there.
+- The repair ECO's clock pin search lists nothing in this OpenSTA; the fix
+  ECO's search stands in for it.
+- The repair ECO's router reported 216 markers on route_v18 that the
+  router's own check on the written database and sign-off's routing check
+  did not find.
 - The clock reaches the tree's root through four repair buffers, and the
   gated subtrees through delay buffers (design review C4).
 - The mutant `u_search.reference_quarter[1]` stuck at 0 survives the
   mutant check. Only the long `wrap` run catches it.
 - The repair ECO's detailed route stops on DRT-1231 at a pin that no edit
-  touched and retries; on route_v17 it stopped twice, and the stage took
-  95.5 minutes.
+  touched and retries; on route_v18 it stopped once, and the stage took
+  70.8 minutes.
 
 ## RTL changes since freeze
 
@@ -153,7 +135,7 @@ search and response latencies in cycles. Coverage gives lines and branches.
 | `make bench` | The twelve testbench runs on the RTL (`scripts/run_bench.sh`, and `--long` adds the stamp-wrap run) |
 | `make place` | Synthesis, scan, floorplan, power grid and placement into build/larimar_umh/ |
 | `make check-floorplan` | Floorplan and scan rules on the placed design |
-| `make signoff` | Every stage to the finished layout (clock tree, routing, the `eco-vt` and `eco-repair` ECOs, `finish`), the whole sign-off recorded in runs/signoff.csv, then `make final-checks` |
+| `make signoff` | Every stage to the finished layout (clock tree, routing, the `eco-vt`, `eco-repair` and `eco-fix` ECOs, `finish`), the whole sign-off recorded in runs/signoff.csv, then `make final-checks` |
 | `make final-checks` | Own checks of the finished layout: floorplan rules, utilization, SLVT and spares, scan shift and four-state simulations on `final.v`, clock insertion and skew |
 | `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order of the finished layout (doc/integration.rst) |
 | `make b1-rtl`, `make b1-synth`, `make b1-eco` | Revision B1: the patched copy of the RTL, its synthesis, and the metal-only ECO on A0's finished layout |
@@ -165,8 +147,8 @@ Each stage runs at a fixed thread count set in flow/flow.mk and
 flow/backend.mk and recorded with its inputs, so a stage repeats exactly from
 the same inputs. Two placements from two empty build folders gave the same
 netlist and DEF (`scripts/compare_builds.py`). `build/` may be a link to a
-larger disk. Give detailed routing the machine, because on route_v17 it took
-103.6 minutes and up to 39.9 GB.
+larger disk. Give detailed routing the machine, because on route_v18 it took
+83.3 minutes and up to 40.6 GB.
 
 ## Tools
 
