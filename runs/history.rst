@@ -165,7 +165,15 @@ route_v14 took route_v13's placement through the tree of ``80e5f4a`` with
 own inputs' hold. No macro input then missed hold before the tree's repair
 (72 macro clock repeaters, 4,365 hold buffers). After the threshold-swap ECO
 and the rewiring ECO with ``flow/eco_wire_edits_v14.tcl``, it passed
-sign-off with 28 checks. Its figures stand in the README.
+sign-off with 28 checks.
+
+route_v15 to route_v17 laid out the repaired read engine and the RTL changes
+after it and failed sign-off on one to three points each (the rtl check, a
+slew, 0.2 ps of setup, and a marker at the notch; runs/route_v16.rst and
+runs/route_v17.rst). route_v18, the layout of ``1129fab``'s RTL with fence
+lines inside the notch, first failed on IR drop and on one clock leaf net's
+slew, and passed sign-off with 28 checks after the fix ECO
+(runs/route_v18.rst). Its figures stand in the README.
 
 .. list-table:: Clock, spare and utilization figures from ``make final-checks`` and sign-off
    :header-rows: 1
