@@ -168,9 +168,10 @@ and the rewiring ECO with ``flow/eco_wire_edits_v14.tcl``, it passed
 sign-off with 28 checks.
 
 route_v15 to route_v17 laid out the repaired read engine and the RTL changes
-after it and failed sign-off on one to three points each (the rtl check, a
-slew, 0.2 ps of setup, and a marker at the notch; runs/route_v16.rst and
-runs/route_v17.rst). route_v18, the layout of ``1129fab``'s RTL with fence
+after it and failed sign-off: route_v15 on two clock pins' slew at TT and
+one capacitance at FF, route_v16 on the rtl check, two slews and a marker at
+the notch, and route_v17 on 0.2 ps of setup, one slew and the notch marker
+(runs/route_v16.rst, runs/route_v17.rst). route_v18, the layout of ``1129fab``'s RTL with fence
 lines inside the notch, first failed on IR drop and on one clock leaf net's
 slew, and passed sign-off with 28 checks after the fix ECO
 (runs/route_v18.rst). Its figures stand in the README.
