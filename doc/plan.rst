@@ -2165,9 +2165,17 @@ the read size behind A0's multiplexer on the pick arrived at 1020.2 to
 spare distances of ``make b1-connect`` on the stand-in of route_v14
 (runs/b1_eco_standin.rst), so no choice of spares could close that path. The
 size now comes from ``pick_flits``, a register loaded beside the pick, and
-the path starts at its clock-to-output. It has not been timed on a layout
-with that register; ``flow/b1_commit_paths.tcl`` reports it once one is
-routed.
+the path starts at its clock-to-output. On route_v18, the signed-off layout
+of ``1129fab``'s RTL, ``flow/b1_commit_paths.tcl`` with the SS extraction
+of its sign-off (runs/signoff_v23.txt) gives the OR5 input that the
+exemption takes over +280.1 ps at SS (the QN of ``admit`` reaches it at
+595.0 ps, so the input is required by about 875 ps), and the D inputs of
+``reserve_flits``, where the spare chain starts, see the read size at 735.0
+to 754.0 ps, because the routing stage put a hold cell (``hold6860``,
+HB4xp67, 119.6 ps) behind ``pick_flits[1]``. That leaves 120 to 140 ps for
+five spare gates that take 290 to 350 ps in the SS tables, so on this A0
+the B1 commit path is expected to miss setup at SS by roughly 150 to
+230 ps; B1's own sign-off judges it.
 
 The exemption is a requirement, so it stays in the edit list and
 doc/interface.rst keeps its third rule whatever B1's sign-off finds. If the
