@@ -84,7 +84,10 @@ Open:
 
 - B1 on route_v18: its spares are connected and sign-off's equiv check
   proves the connected netlist equal to B1's synthesis, but its ECO route,
-  sign-off, GDS XOR and commit-path timing have not been run.
+  sign-off and GDS XOR have not been run. On route_v18's SS extraction the
+  commit path through the exemption is expected to miss setup by roughly
+  150 to 230 ps, because the read size reaches the spare chain behind a
+  hold cell (doc/plan.rst, Revision B1).
 - The hand-off views (`make handoff`) and doc/integration.rst still give
   route_v14's figures.
 - The grid's gap at the key store's macro grid is still in `flow/pdn.tcl`;
