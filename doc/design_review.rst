@@ -507,8 +507,13 @@ is marked as not run yet.
        commit +200.9 ps, ``admit`` D +588.8 ps, ``value[31]`` +415.0 ps. On
        ``5113bb1``, all 12 A0 bench runs pass, with every read sized from
        ``pick_flits``, and ``make b1-signoff-quick`` passes design and bench.
-       B1's commit path with the exemption has not been timed, because no
-       B1 layout has been routed on a layout of ``5113bb1``.
+       B1's commit path with the exemption has not been timed on a B1
+       layout. On route_v18 (A0 of ``1129fab``'s RTL, sign-off's SS
+       extraction of runs/signoff_v23.txt), ``flow/b1_commit_paths.tcl``
+       gives the OR5 input +280.1 ps (required by about 875 ps) and the read
+       size at the D inputs of ``reserve_flits`` at 735.0 to 754.0 ps,
+       behind a hold cell of 119.6 ps, so the five spare gates are expected
+       to miss by roughly 150 to 230 ps.
    * - E5
      - A driver cannot tell B1 from A0. In A0 ``STATUS`` bit 31 reads 0 and
        a write to it changes nothing, so a driver that reads 0 cannot know
@@ -574,9 +579,11 @@ is marked as not run yet.
        661.4 ps, while the read size behind the multiplexer arrived at
        1020.2 to 1033.4 ps; the five gates take 290 to 350 ps in the SS
        Liberty tables at the spare distances of ``make b1-connect`` on the
-       stand-in at ``8ccb329``. With the read size taken from a register the
-       path has not been timed. B1's sign-off: not run, because no B1 layout
-       has been routed.
+       stand-in at ``8ccb329``. With the read size taken from a register,
+       route_v18 gives the OR5 input required by about 875 ps and the read
+       size at the spare chain's start at 735.0 to 754.0 ps (behind a hold
+       cell), an expected miss of roughly 150 to 230 ps. B1's sign-off: not
+       run on a routed B1 layout.
    * - R4
      - The read admission edit needed five XOR2 (two for bit 2 of L, one for
        ``L[0]`` and two for ``L[1]``), and a spare cluster holds one XOR2, so
