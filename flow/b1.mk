@@ -96,6 +96,6 @@ b1-signoff-quick: $(B1_DIR)/design.json
 	$(B1_SIGNOFF) --only lock,design,bench --out $(B1_DIR)/signoff/quick
 b1-signoff: $(B1_DIR)/design.json $(B1_DIR)/synth/1_synth.v $(B1_DIR)/$(DESIGN)/final.gds
 	status=0; \
-	$(B1_SIGNOFF) --out $(B1_DIR)/signoff/full || status=1; \
+	$(B1_SIGNOFF) --record --out $(B1_DIR)/signoff/full || status=1; \
 	$(MAKE) b1-final-checks || status=1; \
 	exit $$status

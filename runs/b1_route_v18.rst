@@ -39,3 +39,45 @@ GDS XOR
 ``make gds-xor`` compares A0's and B1's GDS through the contact layer:
 ``XOR PASS 15 layer datatypes of 14 layers through V0 are identical``
 (126 s).
+
+Sign-off
+--------
+
+``make b1-signoff`` (runs/signoff_b1_v1.txt) gives ``SIGNOFF FAIL``: 28
+checks pass, and slack and record fail.
+
+- slack: setup -332.9 ps at SS in ``func`` on 180 of 32,571 endpoints
+  (-33.39 ns in all). The worst path runs from ``pick_flits[1]`` through
+  the routing stage's hold cell ``hold6860`` (119.7 ps) and ``_54102_``
+  into the admission's spare chain (``spare_109_nor2``, ``spare_108_ao22``,
+  ``spare_109_nand2``, ``spare_110_ao22``, ``spare_90_ao22``: 409 ps),
+  the commit OR5 ``_57147_`` and on through ``_57148_`` (17 loads) to the
+  enable of the clock gate ``_95351_``. Setup is +66.9 ps at TT and
+  +203.0 ps at FF; hold is +5.6 / +8.2 / +2.3 ps at SS / TT / FF. The
+  plan expected a miss of roughly 150 to 230 ps at the OR5 input; the
+  endpoints behind it are clock gate enables, required earlier than a
+  flop's D.
+- record: ``make b1-signoff`` ran sign-off without ``--record``, so
+  runs/signoff.csv has no row for ``larimar_umh_b1``. ``flow/b1.mk`` passes
+  ``--record`` now; that has not been run.
+- Everything else passes: frozen (no change to ports, placement, base
+  layers, clock tree, pins, pin order, outline, M8, V8 or M9), goals (no
+  cell added, removed, moved or resized), routing, DRC, LVS, rtl (6 of 6,
+  1,909 s), equiv, gatesim (24 runs), mutants (29 of 30, 20 of 20), IR
+  (VDD 1.342%, VSS 1.408%), clocks (41.0 ps at TT) and power (199.3 mW).
+  Timing, power and IR are estimates, because the SRAM views are typical
+  only.
+
+Both misses stand in signoff/pending. ``make b1-final-checks`` after it:
+the floorplan rules pass (spares 2.49% free with a worst reach of 24.4 um),
+and ``scripts/b1_spares.py`` fails on one rule: the untouched net
+``net3416`` has other wires in B1 than in A0 (``rerouted: 1``), because the
+ECO's detailed route moved it; no cell was added, moved, resized or
+rewired outside the changes' nets.
+
+Not done
+--------
+
+- B1 is not signed off: the commit path misses setup by 332.9 ps at SS, and
+  B1's sign-off has to run once with ``--record``.
+- The rerouted untouched net ``net3416`` fails the own spare check.
