@@ -80,3 +80,5 @@ eco_v18,83275ed (runs/route_v18.rst),"repair ECO: 12 design rule cells, 23 delay
 signoff_v22,83275ed (runs/route_v18.rst),"sign-off recorded (SIGNOFF FAIL: 26 pass; ir 2.0186% at clkdelay_717 on a rail fed from one end; clocks 10 register clock pins over 60 ps at TT, worst 83.4 ps, on one leaf net); final-checks pass",+5.2 (func SS),0,+2.2 (worst of the three corners),0,0 in sign-off's routing check,12250,77186
 eco_fix_v18,b01b34e (runs/route_v18.rst),"fix ECO: one clock leaf net split with a copy of its driver (10 register clock pins at 83.4 ps at TT), 21 switching cells moved off rails without a near via, 47 nets routed again, 0 router markers (52.9 min); finish",+5.2 (func SS; own extraction before the ECO),0,+4.9 (FF; own extraction before the ECO),0 (incremental),0,,77187
 signoff_v23,b01b34e (runs/route_v18.rst),"sign-off recorded (SIGNOFF PASS: 28 pass; IR VDD 1.342%; register clock slew 41.0 ps at TT; rtl passes); final-checks pass",+5.2 (func SS; +145.7 TT; +203.2 FF),0,+2.7 (FF); SS +5.6; TT +8.2,0,0 in sign-off's routing check; 0 judged deck markers,12250,77187
+b1_eco_v18,b01b34e (runs/b1_route_v18.rst),"B1 metal-only ECO on route_v18: 22 and 11 spare cells connected, 14 pins rewired, 88 nets changed, router passes 226/10/6/0 markers (59.0 min, 38.8 GB); GDS XOR through V0 identical",,,,0 (incremental),0,,77187
+signoff_b1_v1,b01b34e (runs/b1_route_v18.rst),"B1 sign-off (SIGNOFF FAIL: 28 pass; slack -332.9 ps at SS on the commit path through the admission spares; record: run without --record); b1-spares fails on one rerouted untouched net",-332.9 (func SS; +66.9 TT; +203.0 FF),-33390,+2.3 (FF); SS +5.6; TT +8.2,0,0 in sign-off's routing check,,77187

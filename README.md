@@ -24,35 +24,36 @@ The A0 column is route_v18, the layout of main's RTL (`1129fab`) built by
 `make signoff` in a worktree (runs/route_v18.rst). Its sign-off after the fix
 ECO, `signoff run signoff/larimar_umh.toml --record` at `b01b34e`, is in
 runs/signoff_v23.txt and runs/signoff.csv: `SIGNOFF PASS`, 28 checks pass.
-A0 is signed off. The macros have typical views only, so timing, power and IR
-figures are estimates. B1 has not been routed, so its column gives only
-figures of the patched RTL and of its connections on route_v18.
+A0 is signed off. The B1 column is B1's metal-only ECO on route_v18
+(runs/b1_route_v18.rst, runs/signoff_b1_v1.txt): `SIGNOFF FAIL`, 28 checks
+pass, and B1's commit path misses setup at SS. The macros have typical views
+only, so timing, power and IR figures are estimates.
 
 | Target | Goal | A0, route_v18 (`b01b34e`) | B1 |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, OCV, 30 ps uncertainty | 0 | +5.2 ps at SS, +145.7 at TT, +203.2 at FF; `shift` +819.6 ps | not built |
-| Hold in `func` at SS and FF, 8 ps uncertainty | 0 | +5.6 ps at SS, +2.7 ps at FF (+8.2 at TT) | not built |
-| Port budgets: matching engine, network, host and events | 375, 470, 515 ps | met (in sign-off's slack check) | not built |
-| Port registers from the mean clock arrival | within 47.15 ps | 35.3 ps at SS | not built |
-| Clock slew at the registers | at most 60 ps | 41.0 ps at TT | not built |
-| Slew and capacitance | Liberty limits | met; worst 307.3 of 320 ps, 21.7 of 23.04 fF | not built |
-| Utilization at the start of placement, spares included | 49.5% to 50.5% | 49.92% | not built |
-| Die area (bounding box of the L) | 104,400 to 106,700 um2 | 104,434 um2, 342.90 x 304.56 um | not built |
-| SLVT share of cells | at most 28% | 2.8% of 77,187 cells | not built |
-| Static IR drop per rail at TT | at most 2% | VDD 1.342%, VSS 1.408% | not built |
-| Spare cells | 2% to 3% of cell area, every kind within 25 um | 2.53% free, worst 18.2 um | not built |
-| Spare cells of each B1 change, flops included | at most 30 | does not apply | 22 and 11 connected on route_v18, not routed |
-| Scan chains that shift | 17 of 17 | 17 of 17 | not built |
-| Control outputs after reset | never unknown | known on the RTL and `final.v` | not built |
-| Routing, DRC, LVS, equivalence | clean | clean; rtl, equiv and gatesim pass | equiv of the connected netlist on route_v18 to B1's synthesis passes |
-| GDS XOR of A0 and B1 through the contact layer | empty | does not apply | not built |
+| Setup in `func` at SS, OCV, 30 ps uncertainty | 0 | +5.2 ps at SS, +145.7 at TT, +203.2 at FF; `shift` +819.6 ps | -332.9 ps at SS on 180 endpoints, the commit path through the admission's spares (fails, pending); +66.9 at TT, +203.0 at FF |
+| Hold in `func` at SS and FF, 8 ps uncertainty | 0 | +5.6 ps at SS, +2.7 ps at FF (+8.2 at TT) | +5.6 ps at SS, +2.3 ps at FF |
+| Port budgets: matching engine, network, host and events | 375, 470, 515 ps | met (in sign-off's slack check) | in sign-off's slack check, which fails on the commit path |
+| Port registers from the mean clock arrival | within 47.15 ps | 35.3 ps at SS | 35.3 ps at SS |
+| Clock slew at the registers | at most 60 ps | 41.0 ps at TT | 41.0 ps at TT |
+| Slew and capacitance | Liberty limits | met; worst 307.3 of 320 ps, 21.7 of 23.04 fF | met |
+| Utilization at the start of placement, spares included | 49.5% to 50.5% | 49.92% | as A0 (no cell placed) |
+| Die area (bounding box of the L) | 104,400 to 106,700 um2 | 104,434 um2, 342.90 x 304.56 um | 104,434 um2 |
+| SLVT share of cells | at most 28% | 2.8% of 77,187 cells | as A0 (no cell changed) |
+| Static IR drop per rail at TT | at most 2% | VDD 1.342%, VSS 1.408% | VDD 1.342%, VSS 1.408% |
+| Spare cells | 2% to 3% of cell area, every kind within 25 um | 2.53% free, worst 18.2 um | 2.49% free, worst 24.4 um |
+| Spare cells of each B1 change, flops included | at most 30 | does not apply | 22 and 11; the own spare check fails on one rerouted untouched net |
+| Scan chains that shift | 17 of 17 | 17 of 17 | scan chain check of the floorplan rules passes (17 chains); shift simulation not run |
+| Control outputs after reset | never unknown | known on the RTL and `final.v` | not run |
+| Routing, DRC, LVS, equivalence | clean | clean; rtl, equiv and gatesim pass | clean; rtl, equiv, gatesim and frozen pass (no cell added, moved or resized) |
+| GDS XOR of A0 and B1 through the contact layer | empty | does not apply | empty: 15 layer datatypes through V0 identical |
 | Search result after acceptance | at most 72 cycles | 70 | 70 on the patched RTL |
 | Response flit to host port, unstalled | at most 8 cycles | 7 | 7 on the patched RTL |
 | Ingress flits, host lines per 1,000 cycles | at least 980 each | 999, 991 | 999, 991 on the patched RTL |
-| Coverage of lines and branches | at least 90% each | 99.588%, 99.5% | not run |
-| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 20 of 20 | not run |
-| Logic cells at synthesis, buffers and ties aside | about 50,000 | 58,155 (`CONTEXTS` = 6) | not built |
-| Power on the sustained workload at TT | | 199.3 mW | not built |
+| Coverage of lines and branches | at least 90% each | 99.588%, 99.5% | passes in B1's sign-off |
+| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Logic cells at synthesis, buffers and ties aside | about 50,000 | 58,155 (`CONTEXTS` = 6) | B1's synthesis not counted here |
+| Power on the sustained workload at TT | | 199.3 mW | 199.3 mW |
 
 ## Status
 
@@ -82,12 +83,14 @@ What changed since route_v17:
 
 Open:
 
-- B1 on route_v18: its spares are connected and sign-off's equiv check
-  proves the connected netlist equal to B1's synthesis, but its ECO route,
-  sign-off and GDS XOR have not been run. On route_v18's SS extraction the
-  commit path through the exemption is expected to miss setup by roughly
-  150 to 230 ps, because the read size reaches the spare chain behind a
-  hold cell (doc/plan.rst, Revision B1).
+- B1 is not signed off (runs/b1_route_v18.rst). Its commit path misses
+  setup by 332.9 ps at SS on 180 endpoints: the read size reaches the
+  admission's five spare gates (409 ps) behind a hold cell of A0's routing
+  stage, and the commit OR5 goes on to clock gate enables. B1's sign-off
+  ran without `--record`, so runs/signoff.csv has no B1 row. Both stand in
+  signoff/pending. The own spare check fails on one untouched net that the
+  ECO's router moved (`net3416`). Routing, DRC, LVS, rtl, frozen and the
+  GDS XOR through V0 pass.
 - The hand-off views (`make handoff`) and doc/integration.rst still give
   route_v14's figures.
 - The grid's gap at the key store's macro grid is still in `flow/pdn.tcl`;
