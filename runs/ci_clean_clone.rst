@@ -165,3 +165,8 @@ the clone of ``5a45836``, same placement inputs): setup -3.2 ps at SS on
 placed estimates, 68,512 cells, 50.8% utilization after placement. The
 clone of ``f98cebc``, run beside route_v15's sign-off, passed 7 of 7 in
 27.9 minutes.
+
+``.ci/run`` in a fresh clone of ``47ed82d`` (route_v18 and B1 records) with
+an empty ``HOME`` passed 7 of 7 checks in 17.5 minutes; the clone of
+``256eacb``, run beside the fix ECO's detailed route, passed 7 of 7 in 23.7
+minutes.
